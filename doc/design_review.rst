@@ -1,0 +1,120 @@
+Carvel-XBAR design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had no part in it and read only the requirements and
+the plan. They worked concrete cases through it and reported only faults that they could show. A second review
+worked through the corrected plan and found four more cases. Every fix below is held in the Carvel-XBAR
+specification. Later work that changes the architecture gets the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The refill loop held five registers but was counted as four, so one VC streaming from its SRAM got 4 grants
+       in 5 cycles (0.80 flit per cycle) and its backlog never drained.
+     - serious
+     - The route lookup moves into the hop stage, which makes the loop 4 cycles for 4 entries. An RC register and
+       a fifth entry are the fallback.
+     - ``test=workload``, with a window in which every source uses one VC
+   * - R2
+     - Bypass required an empty VC, so a marker right behind a packet went through the SRAM and took 9 cycles at
+       zero load.
+     - serious
+     - Bypass depends only on the VC's SRAM contents, a free head slot and a free read register.
+     - ``test=zero_load``
+   * - R3
+     - A bypass flit and a refill read could land in one read register at the same edge, and a flit was lost. The
+       DOUT flop also had a mux in front of it.
+     - serious
+     - A bypass register beside a bare read register, a 2:1 select after both, and no bypass at an edge where a
+       read lands.
+     - ``test=interleave``
+   * - R4
+     - Seven pipeline registers give exactly 7 cycles, with no spare.
+     - minor
+     - The lookup sits in the hop stage, so latency is 6, counted from input-valid cycle to output-valid cycle.
+     - ``test=zero_load``
+   * - R5
+     - A packet dropped at lookup used refill slots that never came back, so its VC and then the design cycle hung.
+       A marker taken by several outputs over several cycles returned several slots.
+     - serious
+     - A free-slot count per VC, with one slot returned per granted entry, per marker at its last take, per marker
+       without target and per dropped flit.
+     - ``test=misroute``
+   * - R6
+     - A core reset alone left link credits wrong, because an unreset partner kept its old credit count, and the
+       port and the design cycle stopped.
+     - serious
+     - Link partners are in the ``core_rst_n`` domain, inputs ignore valid in reset and every receiver hands out
+       its credits after release.
+     - ``test=reset_core``
+   * - R7
+     - A mask write during a design cycle either hung it or merged two cycles.
+     - serious
+     - Live masks load from the written masks at an advance, or at once between design cycles.
+     - ``test=mask_write``
+   * - R8
+     - An AXI transfer in flight at one reset alone was lost (core reset) or got a stale answer (short AXI reset).
+     - serious
+     - SLVERR for transfers outstanding at a core reset, requests ignored during an AXI reset, and minimum reset
+       lengths that cover the round trip.
+     - ``test=reset_axi``, ``test=reset_min``, ``test=reset_crossing``
+   * - R9
+     - East and west SRAMs reach 703 um in from the edge, so a 1.0 mm island on a 2.3 mm die overlapped them.
+     - serious
+     - East and west slices are 0.72 mm deep, the die is about 2.5 mm square and the island about 1.06 x 1.70 mm.
+     - floorplan check (scripts)
+   * - R10
+     - The logic was sized at 2.0 mm2, while its flops alone take 1.8 mm2, which put the island near 80%.
+     - serious
+     - Logic estimated from its flops at 2.6 mm2, the island sized at 56%, and a ``ROUTE_DEPTH`` step-down above
+       3.0 mm2.
+     - first synthesis area report, floorplan check (scripts)
+   * - R11
+     - A 0.8 ns SRAM clock advance does not cover the 1.07 to 1.31 ns SRAM input hold at the slow corner.
+     - serious
+     - About 1.0 ns of advance, and delay cells on the short SRAM inputs in the base database.
+     - sign-off hold at slow and fast
+   * - R12
+     - The 160 MHz budget quoted 3% of 6.510 ns as its uncertainty.
+     - minor
+     - 0.1953 ns is kept at 160 MHz.
+     - ECO sign-off timing at 160 MHz
+   * - R13
+     - The route tables' share of the cells was counted from their flops alone.
+     - minor
+     - The share counts their write enables and read muxes.
+     - first synthesis cell count
+   * - S1
+     - A live mask loaded at once on the edge that granted the first marker of a cycle, while counts were zero and
+       no VC was held. The marker's targets and the done bits then used different masks.
+     - serious
+     - An immediate load also requires that no marker is at the head of any VC. Otherwise written masks wait for
+       the advance.
+     - ``test=mask_write``, ``test=design_cycle``
+   * - S2
+     - A register that drives the other clock domain changed at its asynchronous reset assertion, at any time in
+       the other domain's cycle, which left an untimed crossing.
+     - serious
+     - Such registers reset synchronously from a copy of their own reset that is synchronized in assertion and
+       release, so each crossing path is timed.
+     - ``test=reset_crossing``, sign-off clock-domain crossing check
+   * - S3
+     - Two ends of a link released in different cycles lost credits that one end handed out while the other was
+       still in reset.
+     - serious
+     - Each end accepts credits at once and starts its own handout 16 cycles after its release. Link partners
+       release within 15 cycles of the switch.
+     - ``test=credit_release``
+   * - S4
+     - A source enabled while it was already sending could have a marker counted in the wrong design cycle.
+     - serious
+     - The source is silent, with its input drained, from before the enabling mask write until the mask is live.
+       Live masks are readable at 0x0180 + 4o.
+     - ``test=mask_write``, ``test=registers``
