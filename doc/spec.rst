@@ -460,7 +460,7 @@ Area and cells
    * - Item
      - Budget
    * - cells
-     - about 110,000 at ``ROUTE_DEPTH`` 160, within 16 to 192
+     - about 110,000, which sets ``ROUTE_DEPTH`` within 16 to 192 (see Measured figures)
    * - route tables
      - 16 x 160 x 5 = 12,800 flops, which with their write enables and 160:1 read muxes are about a third of the
        cells
@@ -480,8 +480,36 @@ At 16 route table entries the route tables shrink to 1,280 flops, and the estima
 Measured figures
 ----------------
 
-To be set at first synthesis: the synthesized cell count, the ``ROUTE_DEPTH`` chosen within 16 to 192 (160 until
-then), the measured logic area, and at RTL freeze the outline derived from that area.
+``ROUTE_DEPTH`` is 32. It was set at the first synthesis of the full RTL (slow corner Liberty, every register
+and clock gate kept), which gave these counts (run record "First synthesis and route table depth").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - ``ROUTE_DEPTH``
+     - cells
+     - registers
+     - standard-cell area
+     - with scan flops
+   * - 16
+     - 106,727
+     - 24,726
+     - 2.01 mm2
+     - 2.37 mm2
+   * - 32
+     - 111,617
+     - 26,006
+     - 2.11 mm2
+     - 2.48 mm2
+
+The standard-cell area is the synthesized area less the 16 SRAMs (1.540 mm2). The last column counts each flop at
+the size of its scan twin (14.5 um2 more). A depth of 32 comes nearest the planned 110,000 cells in steps of 16, and
+its logic stays well inside the 3.0 mm2 bound of the outline. The logic outside the route tables came out larger than
+the plan's estimate, about 23,500 flops at depth 0 against 15,200. The configuration registers at each unit, the 48
+port counters and the pending-credit counters make most of the difference, so each route table entry adds about
+300 cells and depth 160 would give about 150,000 cells and 3.3 mm2 with scan flops. The outline is set from the
+measured area at RTL freeze.
 
 Risks
 -----

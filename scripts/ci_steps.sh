@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# CI step runner
+
+set -u
+cd "$(dirname "$0")/.."
+
+steps=(
+  "tool-versions"
+  "docs"
+  "bench"
+  "mutants"
+  "place"
+  "check-floorplan"
+  "check-floorplan-fails"
+  "early"
+)
+
+passed=0
+failed=0
+failed_names=()
+mkdir -p build/ci
+
+# Run each step and keep going after a failure
+for step in "${steps[@]}"; do
+  echo "ci: step $step started $(date +%H:%M:%S)"
+  if make --no-print-directory "$step" > "build/ci/$step.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: step $step passed"
+  else
+    failed=$((failed + 1))
+    failed_names+=("$step")
+    echo "ci: step $step FAILED, last lines of its log:"
+    tail -25 "build/ci/$step.log"
+  fi
+  tail -4 "build/ci/$step.log" | sed "s/^/ci:   $step: /"
+done
+
+# Report the totals
+if [ "$failed" -ne 0 ]; then
+  echo "ci: failed steps: ${failed_names[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,48 @@
+# Carvel-XBAR sign-off configuration
+
+include = "signoff/carvel_xbar.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/synth/carvel_xbar.v"
+def = "build/final/carvel_xbar.def"
+gds = "build/final/carvel_xbar.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/carvel_xbar_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/carvel_xbar_shift.sdc"]
+
+# Link and AXI ports in shift mode
+# The functional ports keep their budgets while scan shifts, so every input and output stays timed.
+[[timing.port]]
+name = ["port*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["s_axil_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement"
+
+[decks]
+extra_rules = false
