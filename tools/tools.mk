@@ -3,13 +3,16 @@
 # Pin the thread count
 TOOL_THREADS := 8
 
+# Name the layout tool's hooks
+TOOL_HOOKS := tools/hooks
+
 # Synthesize with gatesyn
 # $(1) netlist, $(2) report folder, $(3) ROUTE_DEPTH
 run_synthesis = gatesyn --run-record $(2)/synthesis.run.json tools/synth.tcl $(1) $(2) $(TOOL_THREADS) $(3)
 
 # Run a layout stage in laypnr
 # $(1) stage script, $(2) log file
-run_layout = laypnr -threads $(TOOL_THREADS) -no_splash -log $(2) -exit $(1)
+run_layout = FLOW_HOOKS=$(TOOL_HOOKS) laypnr -threads $(TOOL_THREADS) -no_splash -log $(2) -exit $(1)
 
 # Print the tool versions
 tool_versions = gatesyn --version; laypnr --version; poppy --version; eqcheck --version

@@ -1,0 +1,4 @@
+# Track alignment
+
+# Align the routing tracks with the rows
+align_tracks
