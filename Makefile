@@ -9,6 +9,8 @@ SIGNOFF_JOBS ?= 4
 include tools/tools.mk
 include flow/flow.mk
 include model/murphi/model.mk
+include tools/scan.mk
+include flow/scan.mk
 
 .PHONY: help bench mutants coverage early docs ci signoff tool-versions
 

@@ -82,7 +82,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1
 make_tracks TopMetal2
-align_tracks
+run_hook after_tracks
 
 # Mark out the core
 set core_left $side_margin
@@ -201,18 +201,22 @@ dict for {port place} $sram_places {
 }
 
 # Cut the rows round the SRAMs and the keep-out
+# Rows stop short of the keep-out, since pins right at its edge cannot be reached past its Metal1 blockage.
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+set row_stop_left [expr {round(($keepout_left - $keepout_row_gap) * $dbu)}]
+set row_start_right [expr {round(($keepout_right + $keepout_row_gap) * $dbu)}]
+set row_stop_top [expr {round(($keepout_bottom - $keepout_row_gap) * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= round($keepout_bottom * $dbu) || [$box xMax] <= round($keepout_left * $dbu) || [$box xMin] >= round($keepout_right * $dbu)} {
+  if {[$box yMax] <= $row_stop_top || [$box xMax] <= $row_stop_left || [$box xMin] >= $row_start_right} {
     continue
   }
   set name [$row getName]
   set origin_y [lindex [$row getOrigin] 1]
   set orientation [$row getOrient]
   set site_dbu [$site getWidth]
-  set left_sites [expr {(round($keepout_left * $dbu) - [$box xMin]) / $site_dbu}]
-  set right_start [expr {[$box xMin] + int(ceil(double(round($keepout_right * $dbu) - [$box xMin]) / $site_dbu)) * $site_dbu}]
+  set left_sites [expr {($row_stop_left - [$box xMin]) / $site_dbu}]
+  set right_start [expr {[$box xMin] + int(ceil(double($row_start_right - [$box xMin]) / $site_dbu)) * $site_dbu}]
   set right_sites [expr {([$box xMax] - $right_start) / $site_dbu}]
   set left_start [$box xMin]
   odb::dbRow_destroy $row
@@ -317,6 +321,13 @@ place_pin_row [link_pins 12] west $side_bottom [expr {$side_bottom + $logic_heig
 place_pin_row [concat [link_pins 13] $axi_pins $control_pins [link_pins 14]] west \
   [expr {$side_bottom + 2 * $slice_height - $logic_height}] [expr {$side_bottom + 2 * $slice_height + $logic_height}]
 place_pin_row [link_pins 15] west [expr {$side_bottom + 4 * $slice_height - $logic_height}] [expr {$side_bottom + 4 * $slice_height}]
+
+# Swap in the scan flops
+if {[file exists $scan_swap_file]} {
+  source $scan_swap_file
+} else {
+  puts "floorplan: no scan swap yet, plain flops stay"
+}
 
 # Report the utilization
 set free_area [expr {$core_width * $core_height - $sram_area - $keepout_area}]

@@ -25,18 +25,66 @@ foreach port {test_mode scan_en} {
   insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $port] -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+# Keep the port buffers
+# Repairs may otherwise fold a port's buffer into a pair of inverters or put a delay cell between a port
+# and its buffer, so each buffer and its net to the port stay as they are. The scan ports follow once the
+# chains are stitched, since the stitching rewires them.
+proc keep_port_buffers {ports} {
+  set kept 0
+  foreach port $ports {
+    set net [get_nets -quiet -of_objects $port]
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+        set_dont_touch $cell
+        set_dont_touch $net
+        incr kept
+      }
+    }
+  }
+  return $kept
+}
+set other_ports {}
+foreach port [get_ports *] {
+  if {![string match {scan_*} [get_name $port]]} {
+    lappend other_ports $port
+  }
+}
+puts "place: [keep_port_buffers $other_ports] port buffers kept"
+
 # Place the cells for timing
 set place_start [clock seconds]
-global_placement -timing_driven -virtual_cts -density $place_density
+global_placement -timing_driven -density $place_density {*}[options_for global_placement]
+
+# Stitch the scan chains by location
+if {[file exists $scan_stitch_file]} {
+  source $scan_stitch_file
+} else {
+  puts "place: no scan stitching yet, chains stay open"
+}
+
+# Keep the scan port buffers
+puts "place: [keep_port_buffers [get_ports {scan_*}]] scan port buffers kept"
 
 # Repair slew, load and fanout
 estimate_parasitics -placement
-repair_tie_fanout
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
 repair_design
+
+# Repair setup
+repair_timing -setup
 
 # Legalize the placement
 detailed_placement
 improve_placement
+
+# Repair setup once more after legalization
+# Where the rows are full, legalization can carry a cell far from its net, so the legal placement is
+# repaired again and legalized once more.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement
 set place_seconds [expr {[clock seconds] - $place_start}]
 
@@ -46,7 +94,7 @@ file mkdir $report_folder
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} -digits 3 > $report_folder/setup_paths.txt
 report_checks -path_delay max -format end -group_path_count 200 > $report_folder/setup_ends.txt
-report_failing_paths -format tsv -file $report_folder/failing_registers.tsv
+run_hook place_reports
 report_design_area
 report_wns -digits 3
 report_tns -digits 3

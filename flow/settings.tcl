@@ -1,8 +1,11 @@
 # Flow settings
 
 # Locate the build
+# The synthesized netlist and the final layout have folders of their own, which the make rules pass on.
 set build_folder $::env(FLOW_BUILD)
-set netlist_file $build_folder/synth/carvel_xbar.v
+set synth_folder [expr {[info exists ::env(SYNTH_BUILD)] ? $::env(SYNTH_BUILD) : "build/synth"}]
+set final_folder [expr {[info exists ::env(FINAL_BUILD)] ? $::env(FINAL_BUILD) : "build/final"}]
+set netlist_file $synth_folder/carvel_xbar.v
 set top carvel_xbar
 
 # Pin the thread count
@@ -18,9 +21,17 @@ set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set sram_lef $kit/sg13g2_sram/lef/$sram_master.lef
 set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
 
-# Name the wire resistance and capacitance file
+# Name the layouts of the cells
+set cell_gds $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set sram_gds $kit/sg13g2_sram/gds/$sram_master.gds
+set layer_tech $platform/sg13g2.lyt
+set layer_map $platform/sg13g2.map
+
+# Name the wire resistance and capacitance files
 set rc_file $platform/setRC.tcl
+set extraction_rules $platform/rcx_patterns.rules
 
 # Name the functional constraints
 set func_sdc constraints/carvel_xbar_func.sdc
@@ -30,22 +41,140 @@ set func_sdc constraints/carvel_xbar_func.sdc
 set core_utilization 0.56
 set core_margin 3.78
 set keepout_size 250.0
+set keepout_row_gap 2.4
 set sram_halo 10.0
 set north_south_channel 90.0
 
 # Set the signal layers
-set signal_layers Metal1-Metal5
+# Metal1 carries the rails and the cells' pins, so the router starts on Metal2 and takes Metal1 only to
+# reach pins.
+set signal_layers Metal2-Metal5
 
 # Bar cells from repair
 # Scan flops come from the scan swap, delay cells from hold repair and clock gates only from the RTL.
 # Latches, three-state drivers, antenna diodes, fill and decap cells have no place in repair.
 set repair_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_ebufn* sg13g2_einvn* sg13g2_decap* sg13g2_fill*}
 
-# Leave room for scan flops
-# Plain flops stand in for scan flops until the swap, which adds about 0.18 ns to each register path at
-# the slow corner, so placement times against the larger uncertainty.
-set scan_setup_margin 0.18
+# Free the delay cells for hold repair
+# From the clock tree on, hold repair may use the delay cells; latches stay barred.
+set hold_dont_use [lsearch -all -inline -not -exact $repair_dont_use sg13g2_dl*]
+lappend hold_dont_use sg13g2_dlh* sg13g2_dll*
+
+# Find the scan steps
+# The flop swap runs after the SRAM placement and the chain stitching after global placement. Until the
+# swap is part of the flow, plain flops stand in for scan flops, which add about 0.18 ns to each register
+# path at the slow corner, so the layout times against the larger uncertainty.
+set scan_swap_file flow/scan_swap.tcl
+set scan_stitch_file flow/scan_stitch.tcl
+set scan_setup_margin [expr {[file exists $scan_swap_file] ? 0.0 : 0.18}]
 
 # Set the placement density
 # Cells gather to 65% in the busy parts, which keeps the island's wires short and leaves room for repair.
 set place_density 0.65
+
+# Set the clock tree
+# Liberty allows a fanout of 8 on every pin, clock nets included, so no tree buffer drives more sinks.
+set clock_cluster_size 8
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Clock the SRAMs early
+# The SRAM clock pins run this far ahead of the register tree at the slow corner, which gives the read
+# path its margin; a step of the balance loop may leave it off by up to a quarter of a buffer delay.
+set sram_clock_advance 1.0
+set sram_advance_tolerance 0.05
+
+# Set the hold margins
+# Every end keeps 0.05 ns of hold in hand for extraction; the SRAM inputs keep 0.1 ns more, since their
+# hold times are long and move most with the corner.
+set hold_margin 0.05
+set sram_hold_margin 0.1
+
+# Set the global routing capacity
+# The reserves keep wires off the crowded lower layers. The island's vertical buses need most of Metal2 and
+# Metal4, and detailed routing takes under a minute here, so the reserves stay small.
+set layer_adjustments {Metal2 0.3 Metal3 0.35 Metal4 0.1 Metal5 0.1}
+
+# Set the antenna repair
+# Global routes are repaired with a margin below the antenna ratios, since detailed routes come out longer;
+# whatever the detailed routes still break gets diodes and a new route, a few rounds at most.
+set antenna_margin 20
+set antenna_rounds 3
+
+# Name the antenna diode and the fill cells
+# Decap cells break the kit's Metal1 spacing rules beside routed wires, so only fill cells go in after routing.
+set antenna_diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Run a hook of the layout tool
+# Steps that only one layout tool has are kept with that tool, in the folder that FLOW_HOOKS names.
+# Without it they are left out, and the flow keeps to plain commands.
+proc run_hook {name} {
+  if {![info exists ::env(FLOW_HOOKS)]} {
+    puts "flow: no hook folder, hook $name left out"
+    return
+  }
+  set hook_file $::env(FLOW_HOOKS)/$name.tcl
+  if {![file exists $hook_file]} {
+    error "flow: hook $hook_file is missing"
+  }
+  puts "flow: hook $name"
+  uplevel #0 [list source $hook_file]
+}
+
+# Read the layout tool's own options
+# A hook may give a command of the flow options that only one layout tool takes.
+set tool_options [dict create]
+run_hook tool_options
+
+# Give the tool's own options of a command
+proc options_for {command} {
+  if {[dict exists $::tool_options $command]} {
+    return [dict get $::tool_options $command]
+  }
+  return {}
+}
+
+# Give the worst slack of one check at one corner
+proc worst_slack {delay corner} {
+  with_output_to_variable text {report_checks -path_delay $delay -scenes $corner -format slack_only -digits 3}
+  set slacks [regexp -all -inline {\s-?[0-9]+\.[0-9]+} $text]
+  if {[llength $slacks] == 0} {
+    return "none"
+  }
+  return [format %.3f [tcl::mathfunc::min {*}$slacks]]
+}
+
+# Report a stage's timing, cells and area
+# Setup counts at the slow corner, hold at both; the worst paths of each go to the report folder.
+proc report_stage {stage folder} {
+  set block [ord::get_db_block]
+  set cells 0
+  set area 0.0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match {sg13g2_fill*} [$master getName]]} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  with_output_to_variable setup_tns {report_tns -max -digits 3}
+  with_output_to_variable hold_tns {report_tns -min -digits 3}
+  puts [format "%s: setup WNS %s ns at slow, %s; hold WNS %s ns at slow, %s ns at fast, %s" $stage \
+    [worst_slack max slow] [string trim $setup_tns] [worst_slack min slow] [worst_slack min fast] [string trim $hold_tns]]
+  puts [format "%s: %d cells, %.0f um2 of standard cells" $stage $cells $area]
+  report_checks -path_delay max -scenes slow -group_path_count 20 -fields {fanout capacitance slew} -digits 3 > $folder/${stage}_setup_slow.txt
+  report_checks -path_delay min -scenes slow -group_path_count 20 -fields {fanout capacitance slew} -digits 3 > $folder/${stage}_hold_slow.txt
+  report_checks -path_delay min -scenes fast -group_path_count 20 -fields {fanout capacitance slew} -digits 3 > $folder/${stage}_hold_fast.txt
+  report_checks -path_delay max -scenes slow -format end -group_path_count 500 > $folder/${stage}_setup_ends.txt
+}
+
+# List the SRAM clock pins
+proc sram_clock_pins {} {
+  set pins {}
+  foreach cell [get_cells -filter "ref_name == $::sram_master" *] {
+    lappend pins [get_pins [get_full_name $cell]/A_CLK] [get_pins [get_full_name $cell]/B_CLK]
+  }
+  return $pins
+}

@@ -295,7 +295,9 @@ dict for {edge expected} $expected_order {
 }
 
 # Check the routing layers
-finding [expr {$signal_layers eq "Metal1-Metal5"}] "signal layers are $signal_layers, Metal1-Metal5 expected"
+set layer_names {Metal1 Metal2 Metal3 Metal4 Metal5}
+lassign [split $signal_layers -] bottom_layer top_layer
+finding [expr {$bottom_layer in $layer_names && $top_layer in $layer_names && [lsearch $layer_names $bottom_layer] <= [lsearch $layer_names $top_layer]}] "signal layers $signal_layers lie within Metal1 to Metal5"
 foreach layer [dict keys $routed_layers] {
   finding [expr {$layer in {Metal1 Metal2 Metal3 Metal4 Metal5}}] "signal wires on $layer lie within Metal1 to Metal5"
 }

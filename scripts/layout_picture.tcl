@@ -12,5 +12,10 @@ set die [[ord::get_db_block] getDieArea]
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 set area [list 0 0 [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]]
 
+# Hide the supply nets
+# The power grid covers the whole die and would hide the cells and the signal wires.
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+
 # Save the picture
 save_image -area $area -width $::env(LAYOUT_WIDTH) $::env(LAYOUT_PICTURE)

@@ -4,10 +4,13 @@ include = "signoff/carvel_xbar.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/carvel_xbar.v"
-def = "build/final/carvel_xbar.def"
-gds = "build/final/carvel_xbar.gds"
+synth = "$build/synth/carvel_xbar.v"
+def = "$build/final/carvel_xbar.def"
+gds = "$build/final/carvel_xbar.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

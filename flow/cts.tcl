@@ -1,0 +1,209 @@
+# Clock tree
+
+source flow/settings.tcl
+set_thread_count $thread_count
+
+# Read both corners and the placement
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $build_folder/placed.odb
+read_sdc $func_sdc
+source $rc_file
+set_dont_use $hold_dont_use
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the core clock
+# The SRAMs get a tree of their own, built after the register tree, so that it can start earlier.
+set sram_iterms {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend sram_iterms [$inst findITerm A_CLK] [$inst findITerm B_CLK]
+  }
+}
+foreach iterm $sram_iterms {
+  $iterm disconnect
+}
+
+# Build the register trees
+set tree_start [clock seconds]
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
+  {*}[options_for clock_tree_synthesis]
+
+# Hang the SRAMs on their own tree
+# Their root buffer sits on the clock port's net beside the register tree's root.
+set port_net [[$block findBTerm core_clk] getNet]
+foreach iterm $sram_iterms {
+  $iterm connect $port_net
+}
+set sram_clock_pins [lmap iterm $sram_iterms {
+  get_pins [get_full_name [sta::find_instance [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]
+}]
+insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $sram_clock_pins -buffer_name sram_clock_root -net_name sram_clock
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -buf_list $clock_buffers \
+  -clk_nets [get_nets -of_objects [lindex $sram_clock_pins 0]]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Give the mean clock arrival at some pins
+# The arrival is taken midway between early and late, at the slow corner unless another is named.
+proc mean_arrival {pins {corner slow}} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+    if {[regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      set sum [expr {$sum + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "cts: no clock arrival at [llength $pins] pins"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Delay a tree until its sinks reach a target
+# Cells go in one at a time ahead of the tree's root, each the slowest one that does not pass the target
+# by more than the tolerance. A cell that leaves the sinks further from the target than before is taken
+# out again, and the tree stays as it was.
+proc delay_tree {root_pin sinks target name} {
+  global sram_advance_tolerance
+  set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set count 0
+  while {[set before [mean_arrival $sinks]] < $target - $sram_advance_tolerance} {
+    set upstream_net [$block findNet [get_full_name [get_nets -of_objects $root_pin]]]
+    insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [list $root_pin] -buffer_name ${name}_delay -net_name ${name}_delayed
+    set driver [get_pins -of_objects [get_nets -of_objects $root_pin] -filter "direction == output"]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    foreach cell $delay_cells {
+      $inst swapMaster [$db findMaster $cell]
+      estimate_parasitics -placement
+      set after [mean_arrival $sinks]
+      if {$after <= $target + $sram_advance_tolerance} {
+        break
+      }
+    }
+    if {abs($after - $target) > abs($before - $target)} {
+      set root_iterm [$block findITerm [get_full_name $root_pin]]
+      set delayed_net [$root_iterm getNet]
+      $root_iterm disconnect
+      $root_iterm connect $upstream_net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $delayed_net
+      estimate_parasitics -placement
+      break
+    }
+    set root_pin [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+    incr count
+  }
+  puts [format "cts: %s reaches %.3f ns after %d delay cells, target %.3f ns" $name [mean_arrival $sinks] $count $target]
+}
+
+# Sample the register clock pins
+# Every tenth register of a clock stands for the tree in the balance below.
+proc register_sample {clock} {
+  set pins [all_registers -clock $clock -edge_triggered -clock_pins]
+  set sample {}
+  for {set index 0} {$index < [llength $pins]} {incr index 10} {
+    set pin [lindex $pins $index]
+    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+      lappend sample $pin
+    }
+  }
+  return $sample
+}
+
+# Find the root of a tree
+proc tree_root {net} {
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $loads] != 1} {
+    error "cts: the clock net [get_full_name $net] has [llength $loads] loads, not one tree root"
+  }
+  return [lindex $loads 0]
+}
+
+# Find the SRAM read registers
+# The advance serves the read path, so it counts against the registers that capture the read data.
+set read_data_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "direction == output"]
+set read_cells [lsort -unique [lmap endpoint [get_fanout -from $read_data_pins -endpoints_only -flat] {
+  get_full_name [get_cells -of_objects $endpoint]
+}]]
+set read_registers [lmap cell $read_cells { get_pins $cell/CLK }]
+
+# Measure the trees
+set core_registers [register_sample core_clk]
+set axi_registers [register_sample axi_clk]
+set sram_arrival [mean_arrival $sram_clock_pins]
+puts [format "cts: registers at %.3f ns, %d SRAM read registers at %.3f ns, SRAMs at %.3f ns, AXI registers at %.3f ns" \
+  [mean_arrival $core_registers] [llength $read_registers] [mean_arrival $read_registers] $sram_arrival [mean_arrival $axi_registers]]
+
+# Delay the register tree where the SRAM tree is too slow
+set register_root [get_pins clkbuf_0_core_clk/A]
+delay_tree $register_root $read_registers [expr {$sram_arrival + $sram_clock_advance}] register_clock
+set read_arrival [mean_arrival $read_registers]
+set register_arrival [mean_arrival $core_registers]
+
+# Delay the SRAM tree to its advance
+set sram_root [get_pins -of_objects [get_cells sram_clock_root*] -filter "direction == input"]
+delay_tree $sram_root $sram_clock_pins [expr {$read_arrival - $sram_clock_advance}] sram_clock
+
+# Delay the AXI tree to the core tree
+# Every AXI path starts or ends in the core domain and is timed with one core period, so both trees end together.
+delay_tree [tree_root [get_nets -of_objects [get_ports axi_clk]]] $axi_registers $register_arrival axi_clock
+set tree_seconds [expr {[clock seconds] - $tree_start}]
+
+# Time the ports against the built tree
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+set_clock_uncertainty -setup [expr {$core_setup_uncertainty + $scan_setup_margin}] [get_clocks core_clk]
+set_clock_uncertainty -setup [expr {$axi_setup_uncertainty + $scan_setup_margin}] [get_clocks axi_clk]
+estimate_parasitics -placement
+
+# Report the trees
+set report_folder $build_folder/cts_reports
+file mkdir $report_folder
+report_clock_latency -scenes slow -digits 3 > $report_folder/latency_slow.txt
+report_clock_latency -scenes fast -digits 3 > $report_folder/latency_fast.txt
+report_stage cts_tree $report_folder
+
+# Keep more hold into the SRAMs
+# A larger hold uncertainty at the SRAM clock pins alone makes hold repair pad their inputs further.
+set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clock_pins
+
+# Repair setup and hold at both corners
+set repair_start [clock seconds]
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+set_clock_uncertainty -hold 0.05 $sram_clock_pins
+
+# Legalize the placement
+detailed_placement
+check_placement
+estimate_parasitics -placement
+set repair_seconds [expr {[clock seconds] - $repair_start}]
+
+# Report the repaired design
+# Repair may resize the clock cells, so the arrivals are measured again.
+report_stage cts $report_folder
+foreach corner {slow fast} {
+  set register_arrival [mean_arrival $core_registers $corner]
+  set read_arrival [mean_arrival $read_registers $corner]
+  set sram_arrival [mean_arrival $sram_clock_pins $corner]
+  set axi_arrival [mean_arrival $axi_registers $corner]
+  puts [format "cts: at %s, registers at %.3f ns, read registers at %.3f ns, AXI registers at %.3f ns, SRAM clocks at %.3f ns, %.3f ns ahead of the read registers" \
+    $corner $register_arrival $read_arrival $axi_arrival $sram_arrival [expr {$read_arrival - $sram_arrival}]]
+}
+report_clock_skew -digits 3
+puts "cts: trees took $tree_seconds s, repair $repair_seconds s"
+
+# Save the clock tree
+write_db $build_folder/cts.odb
