@@ -22,9 +22,13 @@ module xbar_input_head
   // Output VC state
   input  logic [VC_COUNT-1:0][PORT_COUNT-1:0]    credit_available,
   input  logic [VC_COUNT-1:0][PORT_COUNT-1:0]    output_free,
+  input  logic [VC_COUNT-1:0][PORT_COUNT-1:0]    credit_next,
+  input  logic [VC_COUNT-1:0][PORT_COUNT-1:0]    free_next,
 
   // Marker targets and design cycle
   input  logic [PORT_COUNT-1:0]                  live_column,
+  input  logic [PORT_COUNT-1:0]                  written_column,
+  input  logic                                   mask_load,
   input  logic                                   advance,
   output logic                                   quiet,
 
@@ -52,6 +56,7 @@ module xbar_input_head
   logic [VC_COUNT-1:0][1:0]            write_pointer;
   logic [VC_COUNT-1:0][1:0]            read_pointer;
   logic [VC_COUNT-1:0][2:0]            occupancy;
+  logic [VC_COUNT-1:0][2:0]            occupancy_next;
   logic [VC_COUNT-1:0]                 packet_open;
   logic [VC_COUNT-1:0]                 held;
   logic [VC_COUNT-1:0][PORT_COUNT-1:0] taken;
@@ -70,13 +75,25 @@ module xbar_input_head
   logic [VC_COUNT-1:0][PORT_COUNT-1:0]  head_port_select;
   logic [VC_COUNT-1:0]                  head_marker_kind;
 
+  // Next state per VC
+  logic [VC_COUNT-1:0]                  head_valid_next;
+  logic [VC_COUNT-1:0]                  head_tail_next;
+  logic [VC_COUNT-1:0][PORT_COUNT-1:0]  head_port_select_next;
+  logic [VC_COUNT-1:0]                  head_marker_kind_next;
+  logic [VC_COUNT-1:0]                  packet_open_next;
+  logic [VC_COUNT-1:0]                  held_next;
+  logic [VC_COUNT-1:0][PORT_COUNT-1:0]  taken_next;
+  logic [PORT_COUNT-1:0]                live_next;
+  logic [VC_COUNT-1:0]                  head_marker_next;
+  logic [VC_COUNT-1:0]                  data_head_next;
+  logic [VC_COUNT-1:0][PORT_COUNT-1:0]  targets_next;
+  logic [VC_COUNT-1:0][PORT_COUNT-1:0]  vc_request_next;
+  logic [VC_COUNT-1:0]                  targetless_next;
+
   // Readiness per VC
   logic [VC_COUNT-1:0]                  head_marker;
-  logic [VC_COUNT-1:0]                  data_head;
   logic [VC_COUNT-1:0][PORT_COUNT-1:0]  targets;
   logic [VC_COUNT-1:0]                  targetless;
-  logic [VC_COUNT-1:0][PORT_COUNT-1:0]  marker_request;
-  logic [VC_COUNT-1:0][PORT_COUNT-1:0]  data_request;
   logic [VC_COUNT-1:0][PORT_COUNT-1:0]  vc_request;
   logic [VC_COUNT-1:0]                  ready;
 
@@ -143,8 +160,30 @@ module xbar_input_head
   assign arrival_port_select = PORT_COUNT'(1) << arrival_port;
   assign arrival_marker_kind = arrival_flit[31:30] == KIND_MARKER;
 
-  // Keep the head summary in registers, so that allocation starts from flops
+  // Find the next head summary
   // The arrival and the pop both come late in the cycle, so they only steer the last multiplexer.
+  always_comb begin
+    for (int vc = 0; vc < VC_COUNT; vc++) begin
+      if (pop_select[vc] && (occupancy[vc] > 3'd1)) begin
+        head_valid_next[vc] = 1'b1;
+        head_tail_next[vc] = next_entry[vc][4];
+        head_port_select_next[vc] = next_port_select[vc];
+        head_marker_kind_next[vc] = next_entry[vc][ENTRY_WIDTH-1:ENTRY_WIDTH-2] == KIND_MARKER;
+      end else if (pop_select[vc] || (occupancy[vc] == 3'd0)) begin
+        head_valid_next[vc] = arrival_select[vc];
+        head_tail_next[vc] = arrival_tail;
+        head_port_select_next[vc] = arrival_port_select;
+        head_marker_kind_next[vc] = arrival_marker_kind;
+      end else begin
+        head_valid_next[vc] = head_valid[vc];
+        head_tail_next[vc] = head_tail[vc];
+        head_port_select_next[vc] = head_port_select[vc];
+        head_marker_kind_next[vc] = head_marker_kind[vc];
+      end
+    end
+  end
+
+  // Keep the head summary in registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= '0;
@@ -152,45 +191,53 @@ module xbar_input_head
       head_port_select <= '0;
       head_marker_kind <= '0;
     end else begin
-      for (int vc = 0; vc < VC_COUNT; vc++) begin
-        if (pop_select[vc] && (occupancy[vc] > 3'd1)) begin
-          head_valid[vc] <= 1'b1;
-          head_tail[vc] <= next_entry[vc][4];
-          head_port_select[vc] <= next_port_select[vc];
-          head_marker_kind[vc] <= next_entry[vc][ENTRY_WIDTH-1:ENTRY_WIDTH-2] == KIND_MARKER;
-        end else if (pop_select[vc] || (occupancy[vc] == 3'd0)) begin
-          head_valid[vc] <= arrival_select[vc];
-          head_tail[vc] <= arrival_tail;
-          head_port_select[vc] <= arrival_port_select;
-          head_marker_kind[vc] <= arrival_marker_kind;
+      head_valid <= head_valid_next;
+      head_tail <= head_tail_next;
+      head_port_select <= head_port_select_next;
+      head_marker_kind <= head_marker_kind_next;
+    end
+  end
+
+  // Find the requests of the next cycle
+  // A data head asks only for its own output, so its request bit already carries the credit and ownership checks.
+  assign live_next = mask_load ? written_column : live_column;
+
+  always_comb begin
+    for (int vc = 0; vc < VC_COUNT; vc++) begin
+      head_marker_next[vc] = head_valid_next[vc] && !packet_open_next[vc] && head_marker_kind_next[vc] && !held_next[vc];
+      data_head_next[vc] = head_valid_next[vc] && !(!packet_open_next[vc] && head_marker_kind_next[vc]) && !held_next[vc];
+      targets_next[vc] = live_next & ~taken_next[vc];
+      targetless_next[vc] = targets_next[vc] == '0;
+      for (int port = 0; port < PORT_COUNT; port++) begin
+        if (head_marker_next[vc]) begin
+          vc_request_next[vc][port] = targets_next[vc][port] && credit_next[vc][port] && free_next[vc][port];
+        end else if (packet_open_next[vc]) begin
+          vc_request_next[vc][port] = data_head_next[vc] && head_port_select_next[vc][port] && credit_next[vc][port];
+        end else begin
+          vc_request_next[vc][port] = data_head_next[vc] && head_port_select_next[vc][port] && credit_next[vc][port] && free_next[vc][port];
         end
       end
     end
   end
 
-  // Find ready VCs and their requests
-  // A data head asks only for its own output, so its request bit already carries the credit and ownership checks.
+  // Register the requests, so that allocation starts from flops
+  // Every VC starts with no target taken and an empty live mask, so it starts targetless.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vc_request <= '0;
+      head_marker <= '0;
+      targetless <= '1;
+    end else begin
+      vc_request <= vc_request_next;
+      head_marker <= head_marker_next;
+      targetless <= targetless_next;
+    end
+  end
+
+  // Find ready VCs
   always_comb begin
     for (int vc = 0; vc < VC_COUNT; vc++) begin
-      head_marker[vc] = head_valid[vc] && !packet_open[vc] && head_marker_kind[vc] && !held[vc];
-      data_head[vc] = head_valid[vc] && !(!packet_open[vc] && head_marker_kind[vc]) && !held[vc];
       targets[vc] = live_column & ~taken[vc];
-      targetless[vc] = targets[vc] == '0;
-      marker_request[vc] = targets[vc] & credit_available[vc] & output_free[vc];
-      for (int port = 0; port < PORT_COUNT; port++) begin
-        if (packet_open[vc]) begin
-          data_request[vc][port] = head_port_select[vc][port] && credit_available[vc][port];
-        end else begin
-          data_request[vc][port] = head_port_select[vc][port] && credit_available[vc][port] && output_free[vc][port];
-        end
-      end
-      if (head_marker[vc]) begin
-        vc_request[vc] = marker_request[vc];
-      end else if (data_head[vc]) begin
-        vc_request[vc] = data_request[vc];
-      end else begin
-        vc_request[vc] = '0;
-      end
       ready[vc] = (vc_request[vc] != '0) || (head_marker[vc] && targetless[vc]);
     end
   end
@@ -258,6 +305,19 @@ module xbar_input_head
   assign pop = |pop_select;
   assign pointer_move = granted || (|release_marker);
 
+  // Count entries, with the late pop and arrival steering only the last multiplexer
+  always_comb begin
+    for (int vc = 0; vc < VC_COUNT; vc++) begin
+      if (pop_select[vc] && !arrival_select[vc]) begin
+        occupancy_next[vc] = occupancy[vc] - 3'd1;
+      end else if (arrival_select[vc] && !pop_select[vc]) begin
+        occupancy_next[vc] = occupancy[vc] + 3'd1;
+      end else begin
+        occupancy_next[vc] = occupancy[vc];
+      end
+    end
+  end
+
   // Update the queues
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -269,10 +329,31 @@ module xbar_input_head
         write_pointer[vc] <= write_pointer[vc] + 2'(arrival_select[vc]);
         if (pop_select[vc]) begin
           read_pointer[vc] <= read_pointer[vc] + 2'd1;
-          occupancy[vc] <= occupancy[vc] + 3'(arrival_select[vc]) - 3'd1;
-        end else begin
-          occupancy[vc] <= occupancy[vc] + 3'(arrival_select[vc]);
         end
+        occupancy[vc] <= occupancy_next[vc];
+      end
+    end
+  end
+
+  // Find the next packet, marker and hold state
+  always_comb begin
+    for (int vc = 0; vc < VC_COUNT; vc++) begin
+      packet_open_next[vc] = packet_open[vc];
+      if (pick[vc] && granted && !head_marker[vc]) begin
+        packet_open_next[vc] = !head_tail[vc];
+      end
+      taken_next[vc] = taken[vc];
+      if (pick[vc] && head_marker[vc] && marker_complete[vc]) begin
+        taken_next[vc] = '0;
+      end else if (pick[vc] && head_marker[vc]) begin
+        taken_next[vc] = taken[vc] | grant;
+      end
+      // Let an advance win over a marker released at the same edge, since that marker closed the ending cycle
+      held_next[vc] = held[vc];
+      if (advance) begin
+        held_next[vc] = 1'b0;
+      end else if (pop_select[vc] && head_marker[vc]) begin
+        held_next[vc] = 1'b1;
       end
     end
   end
@@ -285,22 +366,9 @@ module xbar_input_head
       held <= '0;
       vc_priority <= '0;
     end else begin
-      for (int vc = 0; vc < VC_COUNT; vc++) begin
-        if (pick[vc] && granted && !head_marker[vc]) begin
-          packet_open[vc] <= !head_tail[vc];
-        end
-        if (pick[vc] && head_marker[vc] && marker_complete[vc]) begin
-          taken[vc] <= '0;
-        end else if (pick[vc] && head_marker[vc]) begin
-          taken[vc] <= taken[vc] | grant;
-        end
-        // Let an advance win over a marker released at the same edge, since that marker closed the ending cycle
-        if (advance) begin
-          held[vc] <= 1'b0;
-        end else if (pop_select[vc] && head_marker[vc]) begin
-          held[vc] <= 1'b1;
-        end
-      end
+      packet_open <= packet_open_next;
+      taken <= taken_next;
+      held <= held_next;
       if (pointer_move) begin
         vc_priority <= ~((pick - VC_COUNT'(1)) | pick);
       end
@@ -347,6 +415,9 @@ module xbar_input_head
     no_overfill : assert property (@(posedge clk) disable iff (!rst_n) !(arrival_present && (arrival_vc == 2'(vc)) && (occupancy[vc] == HEAD_SLOTS)));
     no_underflow : assert property (@(posedge clk) disable iff (!rst_n) !(pop_select[vc] && (occupancy[vc] == 3'd0)));
     head_summary : assert property (@(posedge clk) disable iff (!rst_n) head_valid[vc] == (occupancy[vc] != 3'd0));
+    marker_current : assert property (@(posedge clk) disable iff (!rst_n) head_marker[vc] == (head_valid[vc] && !packet_open[vc] && head_marker_kind[vc] && !held[vc]));
+    targetless_current : assert property (@(posedge clk) disable iff (!rst_n) targetless[vc] == (targets[vc] == '0));
+    request_current : assert property (@(posedge clk) disable iff (!rst_n) vc_request[vc] == (head_marker[vc] ? (targets[vc] & credit_available[vc] & output_free[vc]) : ((head_valid[vc] && !held[vc] && (packet_open[vc] || !head_marker_kind[vc])) ? (head_port_select[vc] & credit_available[vc] & (output_free[vc] | {PORT_COUNT{packet_open[vc]}})) : '0)));
     head_port_onehot : assert property (@(posedge clk) disable iff (!rst_n) !head_valid[vc] || $onehot(head_port_select[vc]));
   end
 

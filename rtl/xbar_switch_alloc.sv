@@ -55,20 +55,30 @@ module xbar_switch_alloc
   end
 
   // Arbitrate each output by round robin
-  // One prefix OR gives both the winner and the next pointer, so the pointer update adds no depth.
+  // An input at or above the pointer loses only to a request between the pointer and itself. An input below
+  // the pointer also loses to any request at or above the pointer, so the late any-masked term is one OR input.
   always_comb begin
     logic [PORT_COUNT-1:0] masked;
     logic [PORT_COUNT-1:0] masked_prefix;
     logic [PORT_COUNT-1:0] plain_prefix;
+    logic [PORT_COUNT-1:0] blocked;
     for (int output_index = 0; output_index < PORT_COUNT; output_index++) begin
       masked = output_request[output_index] & priority_mask[output_index];
       masked_prefix = prefix_or(masked);
       plain_prefix = prefix_or(output_request[output_index]);
+      for (int input_index = 0; input_index < PORT_COUNT; input_index++) begin
+        if (input_index == 0) begin
+          blocked[input_index] = !priority_mask[output_index][input_index] && masked_prefix[PORT_COUNT-1];
+        end else if (priority_mask[output_index][input_index]) begin
+          blocked[input_index] = masked_prefix[input_index-1];
+        end else begin
+          blocked[input_index] = masked_prefix[PORT_COUNT-1] || plain_prefix[input_index-1];
+        end
+      end
+      output_grant[output_index] = output_request[output_index] & ~blocked;
       if (masked_prefix[PORT_COUNT-1]) begin
-        output_grant[output_index] = masked & ~(masked_prefix << 1);
         priority_next[output_index] = masked_prefix << 1;
       end else begin
-        output_grant[output_index] = output_request[output_index] & ~(plain_prefix << 1);
         priority_next[output_index] = plain_prefix << 1;
       end
       take_valid[output_index] = plain_prefix[PORT_COUNT-1];
@@ -119,6 +129,7 @@ module xbar_switch_alloc
 
   // Check one grant per output
   for (genvar output_index = 0; output_index < PORT_COUNT; output_index++) begin : g_check
+    round_robin : assert property (@(posedge clk) disable iff (!rst_n) output_grant[output_index] == (((output_request[output_index] & priority_mask[output_index]) != '0) ? ((output_request[output_index] & priority_mask[output_index]) & ~((output_request[output_index] & priority_mask[output_index]) - PORT_COUNT'(1))) : (output_request[output_index] & ~(output_request[output_index] - PORT_COUNT'(1)))));
     single_grant : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(output_grant[output_index]));
     single_vc : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(take_vc[output_index]));
   end
