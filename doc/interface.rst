@@ -457,13 +457,19 @@ Core reset alone
 While the core is in reset, its link outputs are idle as the section Credit handout after reset describes, and the
 link partners are in reset with it. After release, traffic restarts only through the credit handout.
 
-The AXI slave sees the core reset through a synchronizer on ``axi_clk`` that goes low with ``core_rst_n`` and goes
-high at the third ``axi_clk`` edge at which ``core_rst_n`` is high. While it is low, the slave holds ``awready``,
-``wready`` and ``arready`` low, so it accepts no transfer while the core is in reset. A transfer whose response has
-not been given when the slave sees the core reset is answered SLVERR, with read data 0. A write that the core had
-already performed is cleared by the reset like any other register. A response that was already given stays valid
-until its handshake. A transfer that you present while the core is in reset, or in the first cycle after
-``core_rst_n`` goes high, waits for ready and is accepted once the slave sees the core out of reset.
+The AXI slave sees the core reset through a two-stage synchronizer on ``axi_clk``. Its view goes low after the
+second ``axi_clk`` edge at which ``core_rst_n`` is low, and goes high again after the third edge at which
+``core_rst_n`` is high. The ready outputs are flops set one cycle ahead, so a transfer can still be accepted at the
+first three ``axi_clk`` edges at which ``core_rst_n`` is low. From the fourth such edge on, ``awready``, ``wready``
+and ``arready`` stay low until the slave sees the core out of reset. The slave does not gate its ready outputs with
+``core_rst_n`` directly, because an AXI master samples them on ``axi_clk`` and an asynchronous change would let the
+master and the slave disagree about a handshake.
+
+A transfer whose response has not been given when the slave sees the core reset is answered SLVERR, with read
+data 0. This covers every transfer accepted at those first three edges. A write that the core had already performed
+is cleared by the reset like any other register. A response that was already given stays valid until its
+handshake. A transfer that you present while the core is in reset, or in the first cycle after ``core_rst_n`` goes
+high, waits for ready and is accepted once the slave sees the core out of reset.
 
 AXI reset alone
 ~~~~~~~~~~~~~~~
