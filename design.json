@@ -18,12 +18,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 6.51, "target_ns": 6.51},
-    {"port": "axi_clk", "period_ns": 13.02, "target_ns": 13.02}
+    {
+      "port": "core_clk",
+      "period_ns": 6.51,
+      "target_ns": 6.51
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 13.02,
+      "target_ns": 13.02
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "axi_rst_n", "active": "low", "sync": false}
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "carvel_xbar_tb",
@@ -31,6 +47,8 @@
       "model/xbar_ref_model.sv",
       "tb/xbar_link_models.sv",
       "tb/xbar_axi_master.sv",
+      "tb/xbar_bench_if.sv",
+      "tb/xbar_bench.sv",
       "tb/carvel_xbar_tb.sv"
     ],
     "inc": [],
@@ -54,9 +72,22 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/xbar_ref_model.sv",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/carvel_xbar_func.sdc"]},
-  "goal": {"figure": "bench_flits_per_port_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/carvel_xbar_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_flits_per_port_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
