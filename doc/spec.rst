@@ -511,6 +511,10 @@ port counters and the pending-credit counters make most of the difference, so ea
 300 cells and depth 160 would give about 150,000 cells and 3.3 mm2 with scan flops. The outline is set from the
 measured area at RTL freeze.
 
+Registering the allocation and marker-completion state later added 2,064 flops, and the same synthesis now gives
+113,086 cells and 28,070 registers at depth 32, 2.8% over the plan. The depth stays at 32, because a route table of
+16 entries would leave most destinations of the 8-bit field unroutable for 5,000 cells.
+
 Risks
 -----
 

@@ -41,6 +41,16 @@ output_ns = [0.0, 5.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
+# Scan ports in functional mode
+# scan_out is driven by functional flops and scan_in reaches their scan inputs, so both keep the link budget.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
