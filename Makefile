@@ -12,12 +12,13 @@ include model/murphi/model.mk
 include tools/scan.mk
 include flow/scan.mk
 
-.PHONY: help bench mutants coverage early docs ci signoff tool-versions
+.PHONY: help bench mutants coverage early docs ci signoff tool-versions route-check route-check-fails
 
 help:
 	@echo "make bench      sign-off checks lock, design and bench on the RTL"
 	@echo "make mutants    the bench against drawn mutants"
 	@echo "make place      synthesis, floorplan, power grid and placement at full size"
+	@echo "make final      the flow through detailed routing to GDS"
 	@echo "make early      sign-off's early checks on the placed design"
 	@echo "make model      the protocol models (outside CI)"
 	@echo "make ci         everything that CI runs"
@@ -33,6 +34,18 @@ mutants:
 # Judge constraints on the placed design
 early: $(FLOW_BUILD)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# Hold the routed result to the open items
+route-check: $(FLOW_BUILD)/routed.odb
+	tclsh scripts/check_route.tcl $(FLOW_BUILD)/route.log signoff/pending
+
+# Show that the routed gate fails on a bad log
+route-check-fails:
+	@if tclsh scripts/check_route.tcl tests/cases/route_bad.log signoff/pending; then \
+	  echo "route-check-fails: the gate passed a bad route log"; exit 1; \
+	else \
+	  echo "route-check-fails: the gate failed the bad route log as it should"; \
+	fi
 
 # Check that the documents parse
 docs:

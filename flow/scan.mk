@@ -1,6 +1,6 @@
 # Scan chain shift check
 
-SCAN_NETLIST ?= $(FLOW_BUILD)/placed.v
+SCAN_NETLIST ?= $(FINAL_BUILD)/carvel_xbar.v
 SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
 SCAN_ORDER ?= $(FLOW_BUILD)/scan_chain_flops.txt
 SCAN_CHECK_BUILD ?= $(FLOW_BUILD)/scan_check
@@ -13,7 +13,7 @@ SCAN_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g
 .PHONY: scan-check scan-check-fails
 
 # Shift a pattern through every chain of the stitched netlist
-scan-check: $(FLOW_BUILD)/placed.odb
+scan-check: $(FINAL_BUILD)/carvel_xbar.gds
 	@test -f $(SCAN_NETLIST) || { echo "scan-check: no netlist $(SCAN_NETLIST)"; exit 1; }
 	tclsh scripts/scan_shift_check.tcl bench $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_CHECK_BUILD)/stitched $(SCAN_CELL_MODELS)
 	@echo "scan-check: simulating, log in $(SCAN_CHECK_BUILD)/stitched/simulation.log"
@@ -22,7 +22,7 @@ scan-check: $(FLOW_BUILD)/placed.odb
 
 # Show that the check fails on a chain with one link broken
 # The broken copy skips the first flop of one chain, so that chain alone must fail, one shift early.
-scan-check-fails: $(FLOW_BUILD)/placed.odb
+scan-check-fails: $(FINAL_BUILD)/carvel_xbar.gds
 	@test -f $(SCAN_NETLIST) || { echo "scan-check-fails: no netlist $(SCAN_NETLIST)"; exit 1; }
 	@mkdir -p $(SCAN_CHECK_BUILD)/broken
 	tclsh scripts/scan_shift_check.tcl break $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_ORDER) $(SCAN_BROKEN_CHAIN) $(SCAN_CHECK_BUILD)/broken/broken.v

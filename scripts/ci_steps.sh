@@ -13,6 +13,11 @@ steps=(
   "check-floorplan"
   "check-floorplan-fails"
   "early"
+  "final"
+  "route-check"
+  "route-check-fails"
+  "scan-check"
+  "scan-check-fails"
 )
 
 passed=0
