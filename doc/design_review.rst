@@ -97,7 +97,8 @@ specification. Later work that changes the architecture gets the same review.
      - serious
      - An immediate load also requires that no marker is at the head of any VC. Otherwise written masks wait for
        the advance.
-     - ``test=mask_write``, ``test=design_cycle``
+     - ``test=mask_write``, ``test=design_cycle``, the Murphi message model, whose variant without the head
+       condition hangs
    * - S2
      - A register that drives the other clock domain changed at its asynchronous reset assertion, at any time in
        the other domain's cycle, which left an untimed crossing.

@@ -477,6 +477,28 @@ Area and cells
 
 At 16 route table entries the route tables shrink to 1,280 flops, and the estimate drops by about a third.
 
+Protocol models
+---------------
+
+Two Murphi models check the protocol at the smallest size at which requests collide, as the Murphi models'
+own notes describe (2 inputs, 2 outputs and 2 VCs for the messages, one input unit for the pipeline). Both pass, and
+``make model-negative`` shows each failing on a broken variant. The message model found the mask-load hang of
+review case S1. Without the head condition an output takes a late marker after the advance, its VC stays held into
+the next cycle and the design cycle stops one cycle later. The pipeline model shows a flit lost when a bypass and a
+landing read of another VC meet at the read register, which is why the bypass waits for any landing read.
+
+The models settled these rules, which the sections above state.
+
+* A marker's targets are taken from the live masks when it reaches the head. A later mask load does not change
+  them.
+* A marker takes an output VC only when that VC is free and has a credit, like a one-flit packet.
+* A source that is enabled must be silent and drained between design cycles. A source that stops in the middle of
+  a cycle while it waits for its enable stops the advance.
+* Reads and bypasses decide on the free-slot count of the previous edge, which keeps the refill loop at 4 edges. A
+  dropped packet may return its credits before a marker that waits ahead of it in the head buffer.
+* A source that is enabled at no output passes one design cycle per advance, and its traffic after the last
+  advance stays held.
+
 Measured figures
 ----------------
 
