@@ -11,6 +11,7 @@ include flow/flow.mk
 include model/murphi/model.mk
 include tools/scan.mk
 include flow/scan.mk
+include tools/equiv.mk
 
 .PHONY: help bench mutants coverage early docs ci signoff tool-versions route-check route-check-fails
 
@@ -20,6 +21,7 @@ help:
 	@echo "make place      synthesis, floorplan, power grid and placement at full size"
 	@echo "make final      the flow through detailed routing to GDS"
 	@echo "make early      sign-off's early checks on the placed design"
+	@echo "make equiv      prove the final netlist equal to the RTL"
 	@echo "make model      the protocol models (outside CI)"
 	@echo "make ci         everything that CI runs"
 

@@ -16,6 +16,7 @@ steps=(
   "final"
   "route-check"
   "route-check-fails"
+  "equiv"
   "scan-check"
   "scan-check-fails"
 )
