@@ -481,7 +481,9 @@ A transfer in flight when ``axi_rst_n`` goes low gets no response. A write in fl
 or not at all, and which one happens is free. The core ignores new requests while it sees the AXI slave in reset,
 and the minimum length lets it finish or drop any access in flight. A transfer that you present in the first cycle
 after ``axi_rst_n`` goes high waits for ready. It is accepted once the slave is out of reset and no earlier
-handshake is left, and it gets its own response.
+handshake is left, and it gets its own response. The slave's own reset synchronizer and its view of the core reset
+each take two ``axi_clk`` edges, so ``awready``, ``wready`` and ``arready`` are low at the first five ``axi_clk``
+edges that sample ``axi_rst_n`` high, and the earliest handshake is at the sixth.
 
 Both resets
 ~~~~~~~~~~~
