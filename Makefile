@@ -12,8 +12,9 @@ include model/murphi/model.mk
 include tools/scan.mk
 include flow/scan.mk
 include tools/equiv.mk
+include tools/sim.mk
 
-.PHONY: help bench mutants coverage early docs ci signoff tool-versions route-check route-check-fails
+.PHONY: help bench mutants coverage early docs ci signoff tool-versions route-check route-check-fails four-state four-state-fails four-state-run
 
 help:
 	@echo "make bench      sign-off checks lock, design and bench on the RTL"
@@ -48,6 +49,25 @@ route-check-fails:
 	else \
 	  echo "route-check-fails: the gate failed the bad route log as it should"; \
 	fi
+
+# Check that no control output is unknown after reset
+# The bench checks every valid, credit and ready output for unknown values once reset has acted.
+four-state:
+	bash scripts/four_state_check.sh rtl build/four_state/rtl
+
+# Show that the four-state check fails on a flop without reset
+four-state-fails:
+	@rm -rf build/four_state/bad_rtl && mkdir -p build/four_state/bad_rtl && cp rtl/*.sv build/four_state/bad_rtl/
+	@sed -i -f tests/cases/four_state_unreset_valid.sed build/four_state/bad_rtl/xbar_output_unit.sv
+	@! cmp -s rtl/xbar_output_unit.sv build/four_state/bad_rtl/xbar_output_unit.sv || { echo "four-state-fails: the edit did not apply"; exit 1; }
+	@if bash scripts/four_state_check.sh build/four_state/bad_rtl build/four_state/bad; then \
+	  echo "four-state-fails: the check passed an unreset valid flop"; exit 1; \
+	else \
+	  echo "four-state-fails: the check failed the unreset valid flop as it should"; \
+	fi
+
+four-state-run:
+	@$(call run_four_state,$(FOUR_STATE_LIST),$(FOUR_STATE_TEST),$(FOUR_STATE_LOG))
 
 # Check that the documents parse
 docs:

@@ -9,6 +9,8 @@ steps=(
   "docs"
   "bench"
   "mutants"
+  "four-state"
+  "four-state-fails"
   "place"
   "check-floorplan"
   "check-floorplan-fails"
