@@ -12,6 +12,7 @@ package xbar_bench_pkg;
   localparam int AXI_RESET_MIN_CYCLES = 16;
   localparam int CORE_RESET_SEEN_AXI_CYCLES = 3;
   localparam int CORE_RESET_READY_EDGES = 3;
+  localparam int AXI_RESET_QUIET_EDGES = 5;
   localparam int RESPONSE_LIMIT_AXI_CYCLES = 32;
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
 
@@ -20,6 +21,8 @@ package xbar_bench_pkg;
   localparam real MINIMUM_RATE = 0.99;
   localparam int ZERO_LOAD_LATENCY = 6;
   localparam int MAXIMUM_HEAD_LATENCY = 7;
+  localparam int FREE_RUN_CYCLES = 33000;
+  localparam int FREE_RUN_READ_CYCLES = 4096;
 
   // Bench: link partners, AXI master, model and the test sequences
   class xbar_bench;
@@ -54,6 +57,10 @@ package xbar_bench_pkg;
     int core_low_edges;
     longint axi_core_base;
     int axi_high_edges;
+    longint axi_first_high_edge;
+    bit axi_ready_seen;
+    bit axi_first_presented;
+    int axi_first_ready_edge;
 
     // Traffic state
     int sequence_number [PORT_COUNT];
@@ -289,9 +296,19 @@ package xbar_bench_pkg;
         return;
       end
 
-      // Count the edges since each release; the slave acts from the third edge that samples its reset high,
-      // and sees the core out of reset only after the third edge that samples the core reset high
+      // Count the edges since each release
+      // The slave's own synchronizer and its view of the core reset each take two edges, so no ready may
+      // rise before the sixth edge that samples the AXI reset high.
       axi_high_edges++;
+      if (axi_high_edges == 1) begin
+        axi_first_high_edge = axi_cycle;
+        axi_ready_seen = 0;
+        axi_first_presented = master.awvalid || master.arvalid;
+      end
+      if (readies && !axi_ready_seen) begin
+        axi_ready_seen = 1;
+        axi_first_ready_edge = axi_high_edges;
+      end
       if (bus.core_rst_n === 1'b1) begin
         core_high_edges++;
         core_low_edges = 0;
@@ -299,8 +316,9 @@ package xbar_bench_pkg;
         core_high_edges = 0;
         core_low_edges++;
       end
-      if (axi_high_edges <= SYNC_STAGES && (readies || bus.s_axil_bvalid === 1'b1 || bus.s_axil_rvalid === 1'b1))
-        fail("AXI ready or valid high before the slave is out of reset");
+      if (axi_high_edges <= AXI_RESET_QUIET_EDGES &&
+          (readies || bus.s_axil_bvalid === 1'b1 || bus.s_axil_rvalid === 1'b1))
+        fail($sformatf("AXI ready or valid high at edge %0d after the AXI reset release", axi_high_edges));
 
       // Accept nothing while the slave sees the core in reset
       // Its view falls after the second edge that samples the core reset low, and ready is a flop set one
@@ -396,6 +414,10 @@ package xbar_bench_pkg;
       core_high_edges = 0;
       core_low_edges = 0;
       axi_high_edges = 0;
+      axi_first_high_edge = -1;
+      axi_ready_seen = 0;
+      axi_first_presented = 0;
+      axi_first_ready_edge = 0;
       feed_enable = 0;
       feed_max_length = 7;
       feed_random_target = 0;
@@ -421,6 +443,10 @@ package xbar_bench_pkg;
         axi_post();
       end
       else begin
+
+        // Drive a waiting transfer before the first edge after a release in mid AXI cycle
+        if (bus.axi_rst_n === 1'b1 && axi_high_edges == 0)
+          axi_post();
         axi_pre();
         if (bus.axi_rst_n === 1'b0)
           axi_post();
@@ -571,13 +597,47 @@ package xbar_bench_pkg;
       @(posedge bus.core_clk);
     endtask
 
-    task axi_reset_pulse(int length);
+    task axi_reset_pulse(int length, xbar_axi_transfer first = null);
       @(posedge bus.core_clk);
       axi_reset_request = 1;
       axi_release_at = cycle + 1 + 2 * length;
       note($sformatf("AXI reset for %0d AXI cycles", length));
+
+      // Queue the first transfer in reset, after the abort, so that the master presents it from the first
+      // cycle after the release
+      if (first != null) begin
+        wait_until_cycle(axi_release_at - 1);
+        first.start_cycle = cycle;
+        master.start(first);
+      end
       wait_until_cycle(axi_release_at);
       @(posedge bus.core_clk);
+    endtask
+
+    // Transfer presented without waits, for the first cycle after a reset
+    function xbar_axi_transfer make_prompt(bit is_write, logic [15:0] address, logic [31:0] data);
+      xbar_axi_transfer transfer = new(is_write, address, data, 4'hF, 0, 0, 0, cycle);
+      return transfer;
+    endfunction
+
+    // Finish the transfer presented at an AXI release and check the edge that accepted it
+    task finish_first_after_axi_reset(xbar_axi_transfer first);
+      longint accepted;
+      int edge_number;
+      axi_finish(first);
+      if (first.aborted) begin
+        fail($sformatf("transfer of %h presented after the AXI release was aborted", first.address));
+        return;
+      end
+      if (!axi_first_presented)
+        fail("bench did not present its transfer at the first edge after the AXI release");
+      accepted = (first.data_cycle > first.address_cycle) ? first.data_cycle : first.address_cycle;
+      edge_number = int'(accepted - axi_first_high_edge + 1);
+      note($sformatf("%s of %h presented from the AXI release, first ready at edge %0d, accepted at edge %0d",
+                     first.is_write ? "write" : "read", first.address, axi_first_ready_edge, edge_number));
+      if (edge_number != AXI_RESET_QUIET_EDGES + 1)
+        fail($sformatf("transfer presented from the AXI release accepted at edge %0d, not %0d", edge_number,
+                       AXI_RESET_QUIET_EDGES + 1));
     endtask
 
     // Assert both resets on one edge and release each after its own length
@@ -1045,6 +1105,7 @@ package xbar_bench_pkg;
     // A VC streaming from its SRAM while headers arrive on the other VCs
     task test_interleave();
       int stream_target [PORT_COUNT];
+      longint free_run_end;
       start_run(8);
       broadcast_routes(48);
       for (int round = 0; round < 3; round++) begin
@@ -1088,6 +1149,14 @@ package xbar_bench_pkg;
       end
       drain();
       check_counters();
+
+      // Let the design cycle counter pass 2^15 with every mask 0, reading it on the way
+      note("design cycle counter running free past 32768");
+      free_run_end = switch_release_cycle + FREE_RUN_CYCLES;
+      while (cycle < free_run_end) begin
+        wait_until_cycle((cycle + FREE_RUN_READ_CYCLES < free_run_end) ? cycle + FREE_RUN_READ_CYCLES : free_run_end);
+        check_running_cycle_counter();
+      end
     endtask
 
     // Dropped packets behind a backlog, then markers that must still end the cycle
@@ -1356,6 +1425,48 @@ package xbar_bench_pkg;
       return sources;
     endfunction
 
+    // One enabled output at a time, each taking markers from its own source alone
+    // The next output's mask is written while the cycle is open, so that it goes live at the advance.
+    task sweep_single_outputs();
+      int previous;
+      note("one enabled output at a time, with a single source each");
+      write_check(mask_address(0), {16'($urandom), 16'h0001});
+      read_expect(live_mask_address(0));
+      rebase_cycle_counter();
+      for (int port = 0; port < PORT_COUNT; port++) begin
+        previous = advances_seen;
+
+        // Send three markers; the counter must hold while the fourth is missing
+        for (int vc = 0; vc < VC_COUNT - 1; vc++)
+          queue_marker(port, vc);
+        wait_outputs_idle();
+        read_expect(ADDRESS_CYCLE);
+
+        // Move the mask to the next output; both writes wait for the advance
+        if (port < PORT_COUNT - 1) begin
+          write_check(mask_address(port + 1), {16'($urandom), 16'h0001 << (port + 1)});
+          write_check(mask_address(port), {16'($urandom), 16'h0000});
+          read_expect(live_mask_address(port));
+          read_expect(live_mask_address(port + 1));
+        end
+        read_expect(ADDRESS_CYCLE);
+        if (advances_seen != previous)
+          fail($sformatf("design cycle advanced with three of four markers at output %0d", port));
+
+        // Send the last marker; the counter must move by exactly one
+        queue_marker(port, VC_COUNT - 1);
+        wait_advance(previous, 300);
+        wait_cycles(8);
+        read_expect(ADDRESS_CYCLE);
+        if (port < PORT_COUNT - 1)
+          read_expect(live_mask_address(port + 1));
+        read_expect(live_mask_address(port));
+        read_expect(ADDRESS_CYCLE);
+        if (advances_seen != previous + 1)
+          fail($sformatf("output %0d closed %0d design cycles, not one", port, advances_seen - previous));
+      end
+    endtask
+
     // Design cycles with changing masks, targetless markers and data held behind markers
     task test_design_cycle();
       logic [15:0] masks [PORT_COUNT];
@@ -1363,6 +1474,7 @@ package xbar_bench_pkg;
       int previous;
       start_run();
       broadcast_routes(32);
+      sweep_single_outputs();
       for (int round = 0; round < 6; round++) begin
         case (round)
           0, 5: random_masks(masks);
@@ -1529,6 +1641,7 @@ package xbar_bench_pkg;
     task test_reset_axi();
       logic [15:0] masks [PORT_COUNT];
       xbar_axi_transfer transfer;
+      xbar_axi_transfer first;
       logic [31:0] value;
       logic [31:0] old_value;
       logic [1:0] response;
@@ -1553,10 +1666,18 @@ package xbar_bench_pkg;
         axi_start(transfer);
         wait_cycles(int'($urandom % 16));
         note($sformatf("round %0d: AXI reset in mid-transfer", round));
-        axi_reset_pulse(AXI_RESET_MIN_CYCLES + int'($urandom % 6));
+        first = (round % 2 == 0) ? make_prompt(0, ADDRESS_ID, '0) :
+                                   make_prompt(1, mask_address(round), {16'($urandom), 16'h0001 << round});
+        axi_reset_pulse(AXI_RESET_MIN_CYCLES + int'($urandom % 6), first);
 
         // Access in the first cycle after the release must see its own register
-        read_expect(ADDRESS_ID);
+        finish_first_after_axi_reset(first);
+        if (first.is_write) begin
+          if (judge_transfer(first, RESPONSE_OKAY, '0, 0))
+            model.apply_write(first.address, first.data);
+        end
+        else
+          void'(judge_transfer(first, RESPONSE_OKAY, model.id_value(), 1));
         if (!transfer.aborted && transfer.is_write && judge_transfer(transfer, RESPONSE_OKAY, '0, 0))
           model.apply_write(transfer.address, transfer.data);
         if (transfer.is_write) begin
@@ -1655,6 +1776,7 @@ package xbar_bench_pkg;
     // A reset in each cycle of a transfer between the clocks
     task test_reset_crossing();
       xbar_axi_transfer transfer;
+      xbar_axi_transfer first;
       logic [31:0] value;
       logic [31:0] old_value;
       logic [1:0] response;
@@ -1685,13 +1807,19 @@ package xbar_bench_pkg;
                                    make_read(mask_address(3));
             axi_start(transfer);
             wait_cycles(offset);
-            if (kind == 0)
+            if (kind == 0) begin
               core_reset_pulse(CORE_RESET_MIN_CYCLES);
-            else
-              axi_reset_pulse(AXI_RESET_MIN_CYCLES);
+              read_raw(mask_address(4), value, response);
+            end
+            else begin
+              first = make_prompt(0, mask_address(4), '0);
+              axi_reset_pulse(AXI_RESET_MIN_CYCLES, first);
+              finish_first_after_axi_reset(first);
+              value = first.read_data;
+              response = first.response;
+            end
 
             // The first access after the release must get its own answer
-            read_raw(mask_address(4), value, response);
             if (response !== RESPONSE_OKAY || value !== {16'h0000, model.written_mask[4]})
               fail($sformatf("first read after the %s reset gave %h with %b", kind_name, value, response));
             axi_finish(transfer);
