@@ -11,6 +11,7 @@ include flow/flow.mk
 include model/murphi/model.mk
 include tools/scan.mk
 include flow/scan.mk
+include flow/report.mk
 include tools/equiv.mk
 include tools/sim.mk
 

@@ -190,6 +190,12 @@ clocked about 1.0 ns ahead of the register tree, which gives the read path its m
 Delay cells on the SRAM inputs that the advance leaves short of hold are placed in the base database, so that they
 do not use the ECO's instance budget.
 
+The advance must lie between 0.8 and 1.2 ns at the slow corner. It is measured at the ``A_CLK`` and ``B_CLK`` pins
+of every SRAM, against the mean clock arrival at the ``core_clk`` registers and against the mean at the SRAM's own
+32 read registers. A smaller advance eats into the read path's margin, and a larger one adds to the hold that the
+SRAM inputs need. ``make clock-report`` measures it on the routed layout and fails outside this range. At the fast
+corner the advance is reported but not bounded.
+
 Clocks, resets and modes
 ------------------------
 

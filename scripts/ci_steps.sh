@@ -21,6 +21,8 @@ steps=(
   "equiv"
   "scan-check"
   "scan-check-fails"
+  "clock-report"
+  "clock-report-fails"
 )
 
 passed=0
