@@ -12,8 +12,9 @@ foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
 read_db $build_folder/placed.odb
-read_sdc $func_sdc
-source $rc_file
+read_sdc $flow_sdc
+read_wire_values
+run_hook signoff_aim
 set_dont_use $hold_dont_use
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set block [ord::get_db_block]
@@ -162,7 +163,7 @@ set tree_seconds [expr {[clock seconds] - $tree_start}]
 
 # Time the ports against the built tree
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup [expr {$core_setup_uncertainty + $scan_setup_margin}] [get_clocks core_clk]
 set_clock_uncertainty -setup [expr {$axi_setup_uncertainty + $scan_setup_margin}] [get_clocks axi_clk]
@@ -181,7 +182,7 @@ set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clock_pins
 
 # Repair setup and hold at both corners
 set repair_start [clock seconds]
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set_clock_uncertainty -hold 0.05 $sram_clock_pins
 

@@ -12,7 +12,7 @@ foreach lib $slow_libs {
 }
 read_verilog $netlist_file
 link_design $top
-read_sdc $func_sdc
+read_sdc $flow_sdc
 
 # Find the SRAMs
 set db [ord::get_db]
@@ -198,6 +198,25 @@ dict for {port place} $sram_places {
   set inst [dict get $sram_of $port]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
+}
+
+# Thin out the cells at the slice mouths
+# Each side slice's wires turn into the island past the corner where its SRAM's pin edge meets the island.
+# Global routing overflowed on Metal2 and Metal4 there, so cells in a square at each such corner are held
+# to a lower density, which leaves those tracks to the wires.
+foreach port {4 5 6 7 12 13 14 15} {
+  set box [[dict get $sram_of $port] getBBox]
+  set pins_up [expr {[lindex [dict get $sram_places $port] 2] eq "MX"}]
+  set pin_y [expr {($pins_up ? [$box yMax] : [$box yMin]) / double($dbu)}]
+  if {$port < 8} {
+    set mouth_x1 [expr {[$box xMin] / double($dbu) - $sram_halo}]
+    set mouth_x0 [expr {$mouth_x1 - $mouth_size}]
+  } else {
+    set mouth_x0 [expr {[$box xMax] / double($dbu) + $sram_halo}]
+    set mouth_x1 [expr {$mouth_x0 + $mouth_size}]
+  }
+  create_blockage -region [list $mouth_x0 [expr {$pin_y - $mouth_size / 2}] $mouth_x1 [expr {$pin_y + $mouth_size / 2}]] \
+    -max_density $mouth_density
 }
 
 # Cut the rows round the SRAMs and the keep-out

@@ -66,7 +66,7 @@ pdn: $(FLOW_BUILD)/pdn.odb
 
 # Place the cells
 $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/pdn.odb flow-force
-	$(call stamp_inputs,$@,$< flow/place.tcl $(SCAN_STITCH) $(FLOW_SETTINGS) $(SDC_FILES))
+	$(call stamp_inputs,$@,$< flow/place.tcl flow/reset_tree.tcl $(SCAN_STITCH) $(FLOW_SETTINGS) $(SDC_FILES))
 
 $(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/place.stamp
 	$(FLOW_FOLDERS) $(call run_layout,flow/place.tcl,$(FLOW_BUILD)/place.log)

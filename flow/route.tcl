@@ -15,11 +15,12 @@ read_db $build_folder/cts.odb
 
 # Time the ports against the built tree
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
+run_hook signoff_aim
 set_clock_uncertainty -setup [expr {$core_setup_uncertainty + $scan_setup_margin}] [get_clocks core_clk]
 set_clock_uncertainty -setup [expr {$axi_setup_uncertainty + $scan_setup_margin}] [get_clocks axi_clk]
-source $rc_file
+read_wire_values
 set_dont_use $hold_dont_use
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set report_folder $build_folder/route_reports
@@ -40,12 +41,17 @@ report_stage global_route $report_folder
 # The SRAM inputs keep their larger hold margin, as at the clock tree.
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] [sram_clock_pins]
 repair_timing -hold -hold_margin $hold_margin
 set_clock_uncertainty -hold 0.05 [sram_clock_pins]
 detailed_placement
 global_route -end_incremental
+
+# Route globally again from the repaired placement
+# Incremental routing reroutes only the nets that repair changed, and it leaves the overflow that they
+# cause where they cross the crowded island. A full route spreads the wires again before detailed routing.
+global_route -congestion_report_file $report_folder/congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing
 report_stage global_repair $report_folder
 puts "route: global routing and repair took [expr {[clock seconds] - $global_start}] s"
@@ -95,10 +101,12 @@ puts "route: $drc_count router violations"
 write_db $build_folder/routed_unchecked.odb
 write_def $build_folder/routed_unchecked.def
 
-# Report timing on extracted wires
-extract_parasitics -ext_model_file $extraction_rules {*}[options_for extract_parasitics]
-write_spef $build_folder/routed.spef
-read_spef $build_folder/routed.spef
+# Report timing on each corner's extracted wires
+foreach corner {slow fast} {
+  extract_parasitics -ext_model_file [corner_rules $corner] {*}[options_for extract_parasitics]
+  write_spef $build_folder/routed_$corner.spef
+  read_spef -corner $corner $build_folder/routed_$corner.spef
+}
 report_stage routed $report_folder
 
 # Name the routed design

@@ -33,8 +33,9 @@ set layer_map $platform/sg13g2.map
 set rc_file $platform/setRC.tcl
 set extraction_rules $platform/rcx_patterns.rules
 
-# Name the functional constraints
-set func_sdc constraints/carvel_xbar_func.sdc
+# Name the layout constraints
+# The layout times the functional mode with scan_en left free, so that repair also sees the shift paths.
+set flow_sdc constraints/carvel_xbar_flow.sdc
 
 # Set the floorplan targets
 # Utilization counts standard cells over the core less the SRAMs and the keep-out.
@@ -44,6 +45,11 @@ set keepout_size 250.0
 set keepout_row_gap 2.4
 set sram_halo 10.0
 set north_south_channel 90.0
+
+# Set the slice mouths
+# Cells in a square of this side at each side SRAM's inner pin corner are held to this density in percent.
+set mouth_size 120.0
+set mouth_density 30
 
 # Set the signal layers
 # Metal1 carries the rails and the cells' pins, so the router starts on Metal2 and takes Metal1 only to
@@ -89,10 +95,39 @@ set sram_advance_tolerance 0.05
 set hold_margin 0.05
 set sram_hold_margin 0.1
 
+# Set the setup margin
+# Repairs before routing aim this far past zero, for the wires that detailed routing adds.
+set setup_margin 0.1
+
+# Set the routed repair margins
+# The routed repair extracts once with the slow corner's capacitance, which reads fast-corner hold a
+# little kind, so hold keeps more in hand there.
+set routed_setup_margin 0.05
+set routed_hold_margin 0.08
+
+# Set the extraction corners
+# Sign-off scales the nominal rules' capacitance by these factors: up at the slow corner, down at the fast one.
+set corner_capacitance {slow 1.12 fast 0.88}
+
+# Set the reset tree
+# The core reset reaches every core register through buffers that each drive eight pins at most. Leaves
+# group pins within squares of the first size, and each branch level within squares that grow by the
+# second size a level.
+set reset_fanout 8
+set reset_leaf_buffer sg13g2_buf_2
+set reset_branch_buffer sg13g2_buf_8
+set reset_trunk_buffer sg13g2_buf_16
+set reset_repeater_step 300.0
+set reset_leaf_square 60.0
+set reset_branch_square 160.0
+set reset_tree_file flow/reset_tree.tcl
+
 # Set the global routing capacity
 # The reserves keep wires off the crowded lower layers. The island's vertical buses need most of Metal2 and
-# Metal4, and detailed routing takes under a minute here, so the reserves stay small.
-set layer_adjustments {Metal2 0.3 Metal3 0.35 Metal4 0.1 Metal5 0.1}
+# Metal4, and detailed routing takes under a minute here, so the reserves stay small. Global routing
+# overflowed by one to four tracks on single edges of Metal2, Metal3 and Metal4 at the mouths of the side
+# slices, so these layers keep less reserve than Metal5.
+set layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.0 Metal5 0.1}
 
 # Set the antenna repair
 # Global routes are repaired with a margin below the antenna ratios, since detailed routes come out longer;
@@ -104,6 +139,48 @@ set antenna_rounds 3
 # Decap cells break the kit's Metal1 spacing rules beside routed wires, so only fill cells go in after routing.
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Read the wire resistance and capacitance
+# The platform's script sets the via resistances ten times below the technology LEF's, which sign-off's
+# extraction takes, so the LEF's cut resistances are put back after it.
+proc read_wire_values {} {
+  source $::rc_file
+  set tech [ord::get_db_tech]
+  set lef [open $::tech_lef]
+  set layer ""
+  foreach line [split [read $lef] \n] {
+    if {[regexp {^LAYER (\S+)} $line -> name]} {
+      set layer $name
+    } elseif {[regexp {^\s+TYPE\s+CUT} $line]} {
+      set cut_layer $layer
+    } elseif {[info exists cut_layer] && $cut_layer eq $layer && [regexp {^\s+RESISTANCE ([0-9.]+) ;} $line -> ohms]} {
+      [$tech findLayer $layer] setResistance $ohms
+    }
+  }
+  close $lef
+}
+
+# Write the extraction rules of a corner
+# Scales the coupling and ground capacitance columns of the nominal rules' capacitance tables and keeps
+# the resistance tables as they are.
+proc corner_rules {corner} {
+  set factor [dict get $::corner_capacitance $corner]
+  set rules_file $::build_folder/extraction_$corner.rules
+  set nominal [open $::extraction_rules]
+  set scaled [open $rules_file w]
+  set capacitance_table 0
+  foreach line [split [read $nominal] \n] {
+    if {[regexp {^Metal \d+ (\S+)} $line -> table]} {
+      set capacitance_table [expr {$table in {OVER UNDER DIAGUNDER OVERUNDER}}]
+    } elseif {$capacitance_table && [regexp {^([0-9.e+-]+) ([0-9.e+-]+) ([0-9.e+-]+) ([0-9.e+-]+)$} [string trim $line] -> distance coupling ground resistance]} {
+      set line "$distance [expr {$coupling * $factor}] [expr {$ground * $factor}] $resistance"
+    }
+    puts $scaled $line
+  }
+  close $nominal
+  close $scaled
+  return $rules_file
+}
 
 # Run a hook of the layout tool
 # Steps that only one layout tool has are kept with that tool, in the folder that FLOW_HOOKS names.

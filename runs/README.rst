@@ -55,6 +55,33 @@ fast corners where the run reached a clock tree. Each run with a name has a reco
      - 68 to 352
      - 0
      - 3.03 mm2 of cells
+   * - flow-01
+     - 76eb290
+     - GDS, sign-off timing
+     - +0.166
+     - 0
+     - +0.323, +0.095
+     - 110
+     - 0
+     - 3.11 mm2 of cells
+   * - flow-07
+     - 76eb290
+     - GDS, sign-off timing
+     - +0.090
+     - 0
+     - +0.338, +0.097
+     - 15
+     - 0
+     - 3.12 mm2 of cells
+   * - flow-09
+     - 76eb290
+     - GDS, flow report
+     - +0.064
+     - 0
+     - +0.336, +0.102
+     - 6
+     - 0
+     - 3.13 mm2 of cells
 
 Records
 -------
@@ -62,3 +89,5 @@ Records
 - ``syn-01``: `First synthesis and route table depth <synthesis_route_depth.rst>`_
 - ``place-01``: `First placement and the one-cycle loops <placement_first.rst>`_
 - ``route-01``: `First routed database and sign-off <route_first.rst>`_
+- ``flow-01``: `Layout timing against sign-off <flow_signoff_correlation.rst>`_
+- ``flow-02`` to ``flow-09``: `Reset tree and routing congestion <flow_reset_tree_congestion.rst>`_
