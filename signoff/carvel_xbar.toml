@@ -51,6 +51,12 @@ output_ns = [0.0, 2.5]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
+# Upper write data bits
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "no register of the map is wider than 16 bits, so writes ignore bits 31 to 16 of the write data"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

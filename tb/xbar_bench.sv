@@ -2010,6 +2010,22 @@ package xbar_bench_pkg;
         read_expect(broadcast_address(entry));
       end
 
+      // Other accesses leave every route entry alone
+      // Counter reads and writes to other tables carry address bits that equal entry numbers, so each entry
+      // of each table is read back after them.
+      note("every route entry after counter reads and writes to other tables");
+      for (entry = 0; entry < depth; entry++)
+        write_check(broadcast_address(entry), {27'($urandom), 5'(entry + 3)});
+      for (int port = 0; port < PORT_COUNT; port++)
+        write_check(route_address(port, (port * 5) % depth), {27'($urandom), 5'(port + 17)});
+      check_counters();
+      axi_random_waits = 0;
+      for (int port = 0; port < PORT_COUNT; port++) begin
+        for (entry = 0; entry < depth; entry++)
+          read_expect(route_address(port, entry));
+      end
+      axi_random_waits = 1;
+
       // Refused accesses: holes, ends of windows, read-only targets and partial strobes
       note("refused accesses");
       holes = '{16'h0004, 16'h000C, 16'h0140, 16'h01C0, 16'h040C, 16'h05EC, 16'h0600, 16'h0FFC,
