@@ -4,6 +4,9 @@ include = "signoff/carvel_xbar.limits.toml"
 design = "design.json"
 patience = 4
 
+# axi_clk is core_clk divided by two outside the block, with rising edges aligned
+related_clocks = [["axi_clk", "core_clk"]]
+
 [vars]
 build = "build"
 
@@ -50,6 +53,35 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+# Reset views across the domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_axil_slave.u_core_reset_sync.first_stage"]
+modes = ["func"]
+reason = "the AXI slave follows the core reset through a two-flop synchronizer on axi_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["axi_rst_n"]
+to = ["u_cfg_bus.u_axi_reset_sync.first_stage"]
+modes = ["func"]
+reason = "the configuration bus follows the AXI reset through a two-flop synchronizer on core_clk"
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "each reset asserts at once and is released through its domain's two-flop reset synchronizer"
+
+# Resets in shift mode
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test_mode passes both resets straight to the reset pins for scan, and the tester holds them inactive while it shifts"
 
 # Upper write data bits
 [[allow]]
