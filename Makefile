@@ -15,25 +15,26 @@ include flow/report.mk
 include tools/equiv.mk
 include tools/sim.mk
 
-.PHONY: help bench mutants coverage early docs ci signoff tool-versions route-check route-check-fails four-state four-state-fails four-state-run
+.PHONY: help bench mutants early docs ci signoff tool-versions route-check route-check-fails four-state four-state-fails four-state-run
 
 help:
 	@echo "make bench      sign-off checks lock, design and bench on the RTL"
-	@echo "make mutants    the bench against drawn mutants"
+	@echo "make mutants    sign-off's mutant and coverage checks on the bench"
 	@echo "make place      synthesis, floorplan, power grid and placement at full size"
 	@echo "make final      the flow through detailed routing to GDS"
 	@echo "make early      sign-off's early checks on the placed design"
 	@echo "make equiv      prove the final netlist equal to the RTL"
 	@echo "make model      the protocol models (outside CI)"
+	@echo "make signoff    the layout, sign-off and the project's own checks (outside CI)"
 	@echo "make ci         everything that CI runs"
 
 # Check the RTL and its bench
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
-# Run the bench against mutants
+# Run the bench against mutants and measure its coverage
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) --only mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/mutants
 
 # Judge constraints on the placed design
 early: $(FLOW_BUILD)/placed.odb
@@ -69,6 +70,12 @@ four-state-fails:
 
 four-state-run:
 	@$(call run_four_state,$(FOUR_STATE_LIST),$(FOUR_STATE_TEST),$(FOUR_STATE_LOG))
+
+# Sign off the block from its sources
+# The layout is rebuilt where its inputs changed, then sign-off and the project's own checks run on it.
+signoff: $(FINAL_BUILD)/carvel_xbar.gds
+	signoff run $(SIGNOFF_CONFIG) -j 8
+	$(MAKE) --no-print-directory four-state scan-check clock-report route-check equiv
 
 # Check that the documents parse
 docs:

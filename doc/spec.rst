@@ -543,6 +543,28 @@ Registering the allocation and marker-completion state later added 2,064 flops, 
 113,086 cells and 28,070 registers at depth 32, 2.8% over the plan. The depth stays at 32, because a route table of
 16 entries would leave most destinations of the 8-bit field unroutable for 5,000 cells.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 76eb290. Its synthesis gives 113,086 cells and 2.192 mm2 of standard cells, and
+2.600 mm2 with every flop counted at its scan size. The outline follows from that area at 56% utilization of the
+core less the SRAMs (1.540 mm2) and the keep-out (0.0625 mm2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - core area
+     - 2.600 / 0.56 + 1.540 + 0.0625 = 6.245 mm2
+   * - die
+     - 2507.04 x 2509.92 um, 6.292 mm2, within the 7 mm2 limit
+   * - island utilization after routing
+     - 56.7%, from the clock report on run flow-09
+   * - core utilization after routing
+     - 67.9% with clock tree, repair and scan buffers, from the same report
+
 Risks
 -----
 
