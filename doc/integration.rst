@@ -74,8 +74,10 @@ Power
 
 The block's grid uses Metal1 rails, Metal5 straps running east to west and TopMetal1 straps running north to south.
 Its supply pins are the TopMetal1 straps, for VDD and VSS. The chip joins them from its own TopMetal2 straps, which
-run east to west at a 200 um pitch, with vias at every crossing. TopMetal2 belongs to the chip, and the block draws
-nothing on it.
+run east to west at a 200 um pitch, with vias at every crossing. Sign-off assumes the VSS straps at y = 200 um,
+400 um and so on from the block's lower edge and the VDD straps 100 um above each, as ``scripts/power_sources.py``
+writes them. Tell the block's owner if the chip places them otherwise, because the sign-off sources then move.
+TopMetal2 belongs to the chip, and the block draws nothing on it.
 
 The static IR drop limit is 3% of the supply on each rail for the chip as a whole, and the drops of the two levels
 add. The block's share is 2% per rail, measured from the crossings of the chip's TopMetal2 straps with the block's

@@ -1,6 +1,6 @@
 # Carvel-XBAR sign-off configuration
 
-include = "signoff/carvel_xbar.limits.toml"
+include = ["signoff/carvel_xbar.limits.toml", "signoff/carvel_xbar_sources.toml"]
 design = "design.json"
 patience = 4
 
