@@ -93,6 +93,16 @@ fast corners where the run reached a clock tree. Each run with a name has a reco
      - 0
      - 3.13 mm2 of cells
 
+   * - whole-2
+     - 76eb290
+     - whole sign-off on flow-09, SIGNOFF PASS
+     - +0.085
+     - 0
+     - +0.332, +0.101
+     - 6
+     - 0
+     - 3.13 mm2 of cells
+
 Records
 -------
 
@@ -101,4 +111,4 @@ Records
 - ``route-01``: `First routed database and sign-off <route_first.rst>`_
 - ``flow-01``: `Layout timing against sign-off <flow_signoff_correlation.rst>`_
 - ``flow-02`` to ``flow-09``: `Reset tree and routing congestion <flow_reset_tree_congestion.rst>`_
-- ``whole-1``: `First whole sign-off run <signoff_whole_first.rst>`_
+- ``whole-1`` and ``whole-2``: `First whole sign-off runs <signoff_whole_first.rst>`_

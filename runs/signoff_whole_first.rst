@@ -1,5 +1,5 @@
-First whole sign-off run
-========================
+First whole sign-off runs
+=========================
 
 Run ``whole-1`` was the first whole ``signoff run`` of ``carvel_xbar``, on a copy of the layout of run ``flow-09``
 (RTL 76eb290, flow of commit 2126b4c), with eight jobs. It took 53 minutes, most of it in the constraint audit
@@ -54,3 +54,16 @@ that nothing failed under, which were removed.
 
 The IR drop was fed over every TopMetal1 strap, which hides the drop along the straps. The next run feeds it at the
 crossings with the chip's TopMetal2 straps, as the plan states, and records the figures in ``runs/signoff.csv``.
+
+Run ``whole-2`` repeated the whole run on the same layout with these configuration fixes, with ``--record``, and
+with the IR drop fed at 637 VDD and 600 VSS crossings. It took 64 minutes.
+
+.. code-block:: text
+
+   PASS  crossings    8 of 8        PASS  ir           2 of 2
+   PASS  power        4 of 4        PASS  sdc          21 of 21
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS carvel_xbar: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The IR drop at the crossings is 0.094% (1.13 mV), against 0.09% over whole straps. Setup and hold slack are
+unchanged from whole-1, since the layout is the same.
