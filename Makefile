@@ -91,9 +91,12 @@ signoff:
 	$(MAKE) --no-print-directory views || failed=1; \
 	exit $$failed
 
+# The own checks run whatever sign-off's verdict, and the target fails if either failed.
 signoff-base: $(FINAL_BUILD)/carvel_xbar.gds
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory four-state scan-check clock-report route-check equiv cell-breakdown
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k four-state scan-check clock-report route-check equiv cell-breakdown || status=1; \
+	exit $$status
 
 # Check that the documents parse
 docs:

@@ -22,9 +22,12 @@ ECO_BUDGET_BAD_CONFIG := tests/cases/eco_budget_stale.toml
 # Sign off the ECO layout
 # Sign-off judges the ECO layout at 160 MHz against the frozen base, then the project's own checks run on it.
 # SIGNOFF_FLAGS passes --record or --release on, as for the base.
+# The own checks run whatever sign-off's verdict, and the target fails if either failed.
 signoff-eco: $(ECO_FINAL_BUILD)/carvel_xbar.gds
-	signoff run $(ECO_SIGNOFF_CONFIG) -D eco_layout=$(ECO_FINAL_BUILD) -j $(ECO_SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco-budget sram-placement-check eco-equiv eco-scan-check
+	status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D eco_layout=$(ECO_FINAL_BUILD) -j $(ECO_SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k eco-budget sram-placement-check eco-equiv eco-scan-check || status=1; \
+	exit $$status
 
 # Shift through every chain of the ECO netlist
 # The chains are the base's, since the ECO changes no scan connection, but its buffers may stand on them.
