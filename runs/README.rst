@@ -292,6 +292,24 @@ fast corners where the run reached a clock tree. Each run with a name has a reco
      - n/a
      - 0
      - 4,828 changed instances
+   * - release-2
+     - 76eb290
+     - ``make signoff-base`` with --release on a fresh clone of 4f1fc80, SIGNOFF PASS
+     - +0.152
+     - 0
+     - +0.326, +0.098
+     - 1
+     - 0
+     - 156,821 placed cells
+   * - release-2 ECO
+     - 76eb290
+     - ``make signoff-eco`` with --release in the same clone: SIGNOFF FAIL on the listed setup miss alone, own checks passed
+     - -0.094
+     - -1.316
+     - +0.0995
+     - n/a
+     - 0
+     - 4,828 changed instances
 
 Records
 -------
@@ -307,3 +325,4 @@ Records
 - ``eco-00`` to ``eco-14``: `Timing ECO for 160 MHz <eco_160.rst>`_
 - ``release-1``: `Release 1.0 <release_1_0.rst>`_
 - ``whole-4``: `Clean sign-off run of both revisions <signoff_whole_4.rst>`_
+- ``release-2`` and ``release-2 ECO``: `Release 1.1 <release_1_1.rst>`_

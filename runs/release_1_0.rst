@@ -63,3 +63,5 @@ new ECO layout (SIGNOFF FAIL, with setup open as listed and the record check fai
 these commits, so they are in no release yet. The next release needs ``signoff run ... --release`` for both
 configurations on a fresh clone of a commit that holds whole-4's record, and the ECO's run will fail there
 while its setup miss stands in ``signoff/pending``, since a release allows no open item.
+
+Release 1.1 (commit 4f1fc80, runs release-2 and release-2 ECO) followed: see `Release 1.1 <release_1_1.rst>`_.
