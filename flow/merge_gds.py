@@ -66,9 +66,14 @@ for layer_index in layout.layer_indexes():
         layout.clear_layer(layer_index)
 
 # Write the top cell and what it calls
+# The GDS header and each structure carry a date by default, so two merges of one layout would differ.
+# Writing them without dates makes the file depend on the layout alone.
 merged = pya.Layout()
 merged.dbu = layout.dbu
 merged_top = merged.create_cell(top_name)
 merged_top.copy_tree(top)
-merged.write(gds_out)
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+merged.write(gds_out, save_options)
 print(f"merge_gds: wrote {gds_out} with {merged.cells()} cells")

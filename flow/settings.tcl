@@ -11,6 +11,13 @@ set top carvel_xbar
 # Pin the thread count
 set thread_count 8
 
+# Check the kit locations
+foreach name {FLOW_HOME PDK_ROOT} {
+  if {![info exists ::env($name)] || ![file isdirectory $::env($name)]} {
+    error "flow: the environment variable $name must name the folder that holds the kit's views"
+  }
+}
+
 # Name the kit views
 # Sign-off reads the standard cells through the open flow's platform copy of the kit, so the layout uses
 # the same files. The SRAM views come from the kit itself.
