@@ -4,6 +4,13 @@
 lassign $argv netlist_file report_folder thread_count route_depth
 set_thread_count $thread_count
 
+# Check the kit locations
+foreach name {FLOW_HOME PDK_ROOT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "synthesis: the environment variable $name is unset; it must name the folder that holds the kit's views"
+  }
+}
+
 # Read the slow corner views
 # The standard cells come from the open flow's platform copy of the kit, which the layout and sign-off read.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
