@@ -65,3 +65,23 @@ layout-picture:
 	QT_QPA_PLATFORM=offscreen LAYOUT_TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	  LAYOUT_DEF=$(FLOW_BUILD)/placed.def LAYOUT_WIDTH=480 LAYOUT_PICTURE=$(LAYOUT_PICTURE) \
 	  openroad -gui -exit -no_splash -threads 2 scripts/layout_picture.tcl
+
+# Take the allocation loop's clock paths apart
+# The report times the routed layout at the ECO clock with the given slow-corner wires, and lists for the
+# worst loop paths where launch and capture clock paths part, their delays below that pin and the data
+# path's cells and wires. LOOP_SPEF may name sign-off's own parasitics in place of the flow's.
+LOOP_LAYOUT ?= $(FLOW_BUILD)/routed.odb
+LOOP_SPEF ?= $(FLOW_BUILD)/routed_slow.spef
+LOOP_SDC ?= constraints/eco/carvel_xbar_func.sdc
+LOOP_PERIOD ?= 6.250
+LOOP_PATH_COUNT ?= 200
+LOOP_BUILD ?= build/loop_clock
+
+.PHONY: loop-clock
+
+loop-clock:
+	@mkdir -p $(LOOP_BUILD)
+	@LOOP_DB=$(LOOP_LAYOUT) LOOP_SDC=$(LOOP_SDC) LOOP_SPEF_SLOW=$(LOOP_SPEF) LOOP_OUT=$(LOOP_BUILD) LOOP_PATHS=$(LOOP_PATH_COUNT) \
+	  $(FLOW_FOLDERS) $(call run_report,4,scripts/loop_clock_paths.tcl) > $(LOOP_BUILD)/report.log 2>&1 || \
+	  { tail -5 $(LOOP_BUILD)/report.log; echo "loop-clock: FAIL the report session stopped"; exit 1; }
+	@python3 scripts/loop_clock_summary.py $(LOOP_BUILD) $(LOOP_PERIOD)

@@ -310,6 +310,78 @@ fast corners where the run reached a clock tree. Each run with a name has a reco
      - n/a
      - 0
      - 4,828 changed instances
+   * - loop-00
+     - 76eb290
+     - base and ECO layout rebuilt from cf28b94, sign-off's slack check, loop clock paths at 6.250 ns
+     - +0.152 (ECO -0.094 at 6.250)
+     - 0 (ECO -1.316)
+     - +0.098
+     - n/a
+     - n/a
+     - 156,821 placed cells
+   * - tree-01
+     - 76eb290
+     - routed, flow report: loop registers on a tree of their own
+     - +0.085
+     - 0
+     - +0.299, +0.097
+     - n/a
+     - n/a
+     - 162,810 placed cells
+   * - place-02
+     - 76eb290
+     - clock tree, stopped: loop registers held to a central square
+     - -3.126
+     - -7,989
+     - +0.147, +0.050
+     - n/a
+     - n/a
+     - 159,523 cells at the clock tree
+   * - place-03
+     - 76eb290
+     - routed, flow report: tree-01 without register spreading, equal to tree-01
+     - +0.085
+     - 0
+     - +0.299, +0.097
+     - n/a
+     - n/a
+     - 162,810 placed cells
+   * - tree-04
+     - 76eb290
+     - routed, flow report: tree-01 with clock nets on Metal3 to Metal5
+     - +0.062
+     - 0
+     - +0.273, +0.094
+     - n/a
+     - n/a
+     - n/a
+   * - tree-05
+     - 76eb290
+     - routed, flow report: tree-01 with no skew on purpose in the loop tree
+     - -0.091
+     - -4.181
+     - +0.300, +0.091
+     - n/a
+     - n/a
+     - 162,187 placed cells
+   * - eco-20
+     - 76eb290
+     - ECO rounds on tree-01, routed repair, at 6.250 ns
+     - -0.175
+     - -72.93
+     - +0.300, +0.097
+     - n/a
+     - 0
+     - 62 changed instances
+   * - eco-21
+     - 76eb290
+     - ECO rounds on tree-01, loop engine, at 6.250 ns
+     - -0.175
+     - -72.93
+     - +0.300, +0.097
+     - n/a
+     - 0
+     - 62 changed instances
 
 Records
 -------
@@ -326,3 +398,4 @@ Records
 - ``release-1``: `Release 1.0 <release_1_0.rst>`_
 - ``whole-4``: `Clean sign-off run of both revisions <signoff_whole_4.rst>`_
 - ``release-2`` and ``release-2 ECO``: `Release 1.1 <release_1_1.rst>`_
+- ``loop-00`` to ``tree-05``, ``eco-20`` and ``eco-21``: `The allocation loop's clock tree and placement <loop_clock_tree.rst>`_
