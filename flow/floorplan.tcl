@@ -46,8 +46,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cell area %.0f um2 with scan flops" $cell_area]
 
-# Size the core from the cell area
-# The core holds the cells at the target utilization beside the SRAMs and the keep-out.
+# Size the core
 foreach lib [$db getLibs] {
   if {[$lib findSite CoreSite] ne "NULL"} {
     set site [$lib findSite CoreSite]
@@ -55,12 +54,8 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set sram_area [expr {[llength $srams] * $sram_width * $sram_height}]
-set keepout_area [expr {$keepout_size * $keepout_size}]
-set core_area [expr {$cell_area / $core_utilization + $sram_area + $keepout_area}]
-set core_side [expr {sqrt($core_area)}]
-set row_count [expr {int(ceil($core_side / $row_height))}]
-set site_count [expr {int(ceil($core_side / $site_width))}]
+set row_count $core_rows
+set site_count $core_sites
 
 # Make the die and the rows
 # The side margins are whole sites and the top and bottom margins whole rows, so tracks and rows stay in step.
@@ -361,6 +356,8 @@ if {[file exists $scan_swap_file]} {
 }
 
 # Report the utilization
+set sram_area [expr {[llength $srams] * $sram_width * $sram_height}]
+set keepout_area [expr {$keepout_size * $keepout_size}]
 set free_area [expr {$core_width * $core_height - $sram_area - $keepout_area}]
 puts [format "floorplan: utilization %.1f%% of %.3f mm2" [expr {100 * $cell_area / $free_area}] [expr {$free_area / 1e6}]]
 

@@ -50,6 +50,13 @@ set flow_sdc constraints/carvel_xbar_flow.sdc
 # a side SRAM also pass round its outer end.
 set core_utilization 0.56
 set core_margin 3.78
+
+# Keep the outline of the RTL freeze
+# The core was sized at RTL freeze from 2.600 mm2 of cells at the target utilization: 5,207 sites by 662 rows,
+# a die of 2507.04 x 2509.92 um. It stays so, since chip integration places the block by its pins, SRAMs and
+# keep-out. Later logic changes move the utilization instead, which the floorplan reports.
+set core_sites 5207
+set core_rows 662
 set keepout_size 250.0
 set keepout_row_gap 2.4
 set sram_halo 10.0
