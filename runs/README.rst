@@ -382,6 +382,96 @@ fast corners where the run reached a clock tree. Each run with a name has a reco
      - n/a
      - 0
      - 62 changed instances
+   * - eco-22
+     - 76eb290
+     - ECO rounds on tree-01 without slew repair in the routed repair, at 6.250 ns
+     - -0.196
+     - -51.36
+     - +0.298, +0.097
+     - n/a
+     - 0
+     - 3,733 changed instances
+   * - eco-23
+     - 76eb290
+     - ECO rounds on loop-00 without slew repair in the routed repair, at 6.250 ns, equal to eco-11
+     - -0.137
+     - -10.11
+     - +0.340, +0.102
+     - n/a
+     - 0
+     - 4,828 changed instances
+   * - rtl-01
+     - restructured loop
+     - routed, flow report, die grown to 6.488 mm2
+     - +0.057
+     - 0
+     - +0.304, +0.097
+     - n/a
+     - n/a
+     - 168,031 placed cells
+   * - eco-24
+     - restructured loop
+     - ECO rounds on rtl-01, sign-off slack check at 6.250 ns
+     - +0.016
+     - 0
+     - +0.095
+     - n/a
+     - 0
+     - 6,916 changed instances
+   * - rtl-02
+     - restructured loop
+     - routed, flow report, outline of release 1.1
+     - +0.063
+     - 0
+     - +0.260, +0.084
+     - 5 tracks
+     - n/a
+     - 168,216 placed cells
+   * - eco-25
+     - restructured loop
+     - ECO rounds on rtl-02, at 6.250 ns
+     - -0.143
+     - -17.69
+     - +0.344, +0.086
+     - n/a
+     - 0
+     - 3,566 changed instances
+   * - synth-01
+     - 76eb290
+     - routed, flow report, synthesis for speed, die grown to 6.370 mm2
+     - +0.060
+     - 0
+     - +0.313, +0.100
+     - n/a
+     - n/a
+     - 154,530 placed cells
+   * - eco-26
+     - 76eb290
+     - ECO rounds on synth-01, at 6.250 ns
+     - -0.041
+     - -0.195
+     - +0.317, +0.100
+     - n/a
+     - 0
+     - 2,539 changed instances
+   * - scan-01
+     - 76eb290
+     - routed, flow report, scan chains ordered by clock leaf
+     - +0.081
+     - 0
+     - +0.331, +0.092
+     - 1 track
+     - 0
+     - 162,199 placed cells
+   * - eco-27
+     - 76eb290
+     - ECO rounds on scan-01, at 6.250 ns, first round taken back
+     - -0.179
+     - -61.13
+     - +0.331, +0.092
+     - n/a
+     - 0
+     - 0 changed instances
 
 Records
 -------
@@ -398,4 +488,4 @@ Records
 - ``release-1``: `Release 1.0 <release_1_0.rst>`_
 - ``whole-4``: `Clean sign-off run of both revisions <signoff_whole_4.rst>`_
 - ``release-2`` and ``release-2 ECO``: `Release 1.1 <release_1_1.rst>`_
-- ``loop-00`` to ``tree-05``, ``eco-20`` and ``eco-21``: `The allocation loop's clock tree and placement <loop_clock_tree.rst>`_
+- ``loop-00`` to ``tree-05``, ``rtl-01``, ``rtl-02``, ``synth-01``, ``scan-01`` and ``eco-20`` to ``eco-27``: `The allocation loop: clock tree, placement and logic depth <loop_clock_tree.rst>`_

@@ -1,5 +1,5 @@
-The allocation loop's clock tree and placement
-==============================================
+The allocation loop: clock tree, placement and logic depth
+==========================================================
 
 The 160 MHz revision misses 6.250 ns by 0.094 ns on 51 ends of the allocation loop (runs eco-12, whole-4,
 release-2 ECO). The loop runs from the ``vc_request`` registers of each input head through the VC pick, the
@@ -227,3 +227,160 @@ move, and on a path of 30 to 48 cells its repairs gained 0.014 ns in sign-off's 
 only where the loop's data path keeps the speed that the base gave it. What was not tried: a tree with fewer
 levels than the tree builder makes (it keeps a fanout of 8 and builds two-way splits at the top), and the
 placement of the loop's logic cells, which carry no names of their own after synthesis.
+
+Two more ECO runs left the layout tool's slew repair out of the routed repair rounds, which had broken the reset
+path in eco-20: on tree-01 (eco-22) the TNS fell from -72.9 to -51.4 ns but the worst slack went to -0.196 ns,
+and on the base (eco-23) every round equalled eco-11's, ending at -0.137 ns.
+
+Logic depth of the loop
+-----------------------
+
+The allocation loop's RTL was then restructured without changing any register or its next-state function, for
+the ECO miss on the allocation loop of run eco-12:
+
+- the allocator finds each output's winning VC and tail with a priority tree over the requests (masked
+  requests first, then all, lowest index first), beside the one-hot grants, in place of an OR over the grants
+- each input head works out every next state for a kept and for a popped head and selects with the pop last
+- each output unit gives the input heads its next credit and next ownership as one signal
+- the request multiplexer waits for "no ready VC ahead" in place of the pick, since a VC with a request bit is
+  ready
+
+The synthesized netlist of the new RTL was proved equal to the RTL of release 1.1 by the equivalence flow (exit
+0, 19 s, 7,881 compare points); the same proof of a netlist from a wrongly edited copy (the kept credit taken
+from the taken branch) ended NOT-EQUIVALENT (exit 1). ``make bench`` passed (lock 3/3, design 14/14, bench
+16/16, with 1.00 flit per port and cycle and a head latency of 6 cycles), and ``make mutants`` passed (coverage
+3/3, mutants 2/2) with two new survivors in the restructured next-state logic beside survivor 9: 24 (the pop
+inverted as the selector of ``targetless``'s next value) and 29 (one bit of ``taken`` inverted in the popped
+branch of a targetless marker). The testbench is locked for this release, so no test was added for them.
+
+Synthesis at 6.510 ns gave the change back as area, as the tree and placement runs had: 126,371 cells against
+113,086 (+11.7%), 2.303 mm2 of standard cells against 2.192, and the worst loop path 0.030 ns over its need
+against 0.092. With 1.5 ns of extra margin asked of synthesis alone, the loop's worst arrival was 4.445 ns
+against 4.639 ns for the old RTL, so the restructuring is worth about 0.2 ns of depth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Figure
+     - loop-00 base
+     - rtl-01
+     - rtl-02
+     - synth-01
+     - scan-01
+   * - logic
+     - release 1.1
+     - restructured
+     - restructured
+     - release 1.1
+     - release 1.1
+   * - die, mm2 (utilization at the floorplan)
+     - 6.292 (55.9%)
+     - 6.488 (55.9%)
+     - 6.292 (58.3%)
+     - 6.370 (55.9%)
+     - 6.292 (55.9%)
+   * - routed setup WNS at 6.510, hold slow and fast
+     - +0.099, +0.316, +0.099
+     - +0.057, +0.304, +0.097
+     - +0.063, +0.260, +0.084
+     - +0.060, +0.313, +0.100
+     - +0.081, +0.331, +0.092
+   * - placed cells
+     - 156,821
+     - 168,031
+     - 168,216
+     - 154,530
+     - 162,199
+   * - ECO round 0 at 6.250: WNS, TNS (flow's wires)
+     - -0.161, -50.7
+     - -0.203, -27.2
+     - -0.197, -75.7
+     - -0.200, -44.6
+     - -0.179, -61.1
+   * - ECO result: WNS, TNS (flow's wires)
+     - -0.137, -10.1
+     - -0.023, -0.093
+     - -0.143, -17.7
+     - -0.041, -0.195
+     - -0.179, -61.1
+   * - ECO changed instances of the budget
+     - 4,828 of 7,841
+     - 6,916 of 8,402
+     - 3,566 of 8,411
+     - 2,539 of 7,727
+     - 0 of 8,110
+   * - sign-off's setup slack of the ECO layout at 6.250
+     - -0.094
+     - +0.016
+     - RTL02_SIGNOFF
+     - not run
+     - not run
+
+rtl-01 was the first build of the restructured RTL. The floorplan then still sized the core from the synthesized
+area at 56%, so the die grew to 6.488 mm2, above the 6.300 mm2 of the locked outline goal, and every SRAM and pin
+moved; its ECO (eco-24) closed 6.250 ns in sign-off's slack check, with hold +0.095 ns. rtl-02 is the same RTL on
+the outline of release 1.1, which the floorplan now keeps fixed (5,207 sites by 662 rows): utilization rose to
+58.3%, and its ECO (eco-25) stopped at -0.143 ns on the flow's wires. synth-01 kept the RTL of release 1.1 and
+let synthesis build for speed rather than trade spare time for area at 6.510 ns (its FLOW-041 note gives about
+1.6 ns of spare time to a build for speed): the loop then no longer limited the estimate, which the SRAM read
+path set at 5.85 ns, and its ECO (eco-26) reached -0.041 ns with 2,539 changed instances, again on a grown die
+(6.370 mm2). scan-01 is the scan chain order of the section below; its ECO (eco-27) lost slack in its first
+round, which was taken back.
+
+Outcome
+-------
+
+Of the three changes that the plan allowed, only the RTL restructuring moved the ECO's result, and it did so
+only where the die had grown by 3%. Both runs that came within 0.05 ns of 6.250 ns were built on a grown die at
+55.9% utilization; on the locked outline the restructured RTL sits at 58.3%, and its ECO ended where the base's
+ends. These runs do not separate the die, the utilization and the layout's own spread from run to run, which
+moves the ECO's result by several hundredths of a nanosecond. The restructured RTL costs 11.7% more cells for no
+gain on the locked outline, so it is not taken into the RTL; its patch is kept outside the repository. Synthesis for speed is
+not taken either, since the base keeps aiming at 153.6 MHz. The ECO miss stays listed in ``signoff/pending``
+with its best figure on the locked outline, -0.094 ns (eco-12, whole-4, release-2 ECO). What limits it is the
+loop's depth of 30 to 48 cells under a base that every stage builds to 6.510 ns and its margins, with an ECO
+that may only size, buffer and move cells on a routed layout at 56% utilization.
+
+Shift-path hold cells
+---------------------
+
+The cell breakdown of loop-00 counts 2,483 hold cells on shift paths (of 5,012 hold cells: 266 at the SRAM
+inputs and 2,263 on functional paths), as in whole-3 and release-2. Run scan-01 reordered each of the 32
+chains after the clock tree was built and before its timing repair: flops on one clock leaf follow one another,
+leaves follow location, each new successor takes the scan net of the old one, and a link that adds wire to a net
+that also feeds logic is kept only where that flop keeps 0.2 ns of setup slack. Chain count, membership and
+ports stayed, ``make scan-check`` passed 32 of 32 chains, and ``make check-floorplan``, ``make route-check``,
+``make clock-report`` and ``make equiv`` passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - loop-00
+     - scan-01
+   * - hold cells on shift paths
+     - 2,483
+     - 678
+   * - hold cells in all (SRAM inputs, shift, other)
+     - 5,012 (266, 2,483, 2,263)
+     - 3,135 (269, 678, 2,188)
+   * - leaf changes along the chains
+     - 18,850
+     - 5,583
+   * - setup WNS at 6.510 after the clock tree, at global routing, routed
+     - +0.183, +0.077, +0.099
+     - +0.120, -0.084, +0.081
+   * - placed cells, standard-cell area
+     - 156,821, 3.103 mm2
+     - 162,199, 3.154 mm2
+   * - ECO at 6.250: round 0, result (flow's wires)
+     - -0.161, -0.137
+     - -0.179, -0.179
+
+The reorder cut the hold cells on shift paths by 73%, but the layout came out with 5,378 more cells, mostly
+setup and slew repair after global routing, and 0.018 ns less setup at 6.510 ns and 0.018 ns less at 6.250 ns
+before the ECO, whose first round then lost slack and was taken back. A reorder of the AXI chain alone, far
+from the loop, moved the routed setup WNS to -0.051 ns, so part of this is the layout's own spread; the runs do
+not show a reorder that costs no functional setup, and it is not in the flow.
