@@ -3,7 +3,11 @@ Carvel-XBAR design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and read only the requirements and
 the plan. They worked concrete cases through it and reported only faults that they could show. A second review
-worked through the corrected plan and found four more cases. Every fix below is held in the Carvel-XBAR
+worked through the corrected plan and found four more cases. A third review read the plan for the 160 MHz
+revision of release 1.2 (the stock register tree and placement, the allocation loop restructured cycle for
+cycle, the base rebuilt at 153.6 MHz and the ECO run again) against the specification, and found the four
+cases T1 to T4. It worked the round-robin, marker, packet, pop and credit cases through the restructured logic
+and found each next state equal to the old one. Every fix below is held in the Carvel-XBAR
 specification. Later work that changes the architecture gets the same review.
 
 .. list-table::
@@ -119,3 +123,31 @@ specification. Later work that changes the architecture gets the same review.
      - The source is silent, with its input drained, from before the enabling mask write until the mask is live.
        Live masks are readable at 0x0180 + 4o.
      - ``test=mask_write``, ``test=registers``
+   * - T1
+     - The restructured allocation logic gives 2.711 mm2 of cells with scan flops against 2.600 mm2 at RTL
+       freeze. The floorplan sized the core from that area at 56%, so the die grew to 2546.40 x 2547.72 um
+       (6.488 mm2 against the 6.300 mm2 fixed at RTL freeze), and every SRAM and pin moved. On the fixed outline
+       the start is 58.3% utilization.
+     - serious
+     - The floorplan keeps the outline of the RTL freeze (5,207 sites by 662 rows), whatever the logic. On that
+       outline the restructured logic did not close 6.250 ns, so it is not taken into the RTL.
+     - ``make check-floorplan``, the die area goal, runs rtl-01 and rtl-02
+   * - T2
+     - The restructured logic replaces the RTL of release 1.1, so the ECO would be proved only against the new
+       RTL.
+     - serious
+     - Not needed while the logic is not taken. A later change of the RTL is proved against the RTL of release
+       1.1 as well as against its own.
+     - proof of the netlist of rtl-01 against the RTL of release 1.1
+   * - T3
+     - The ECO configuration keeps the budget of 7,841 changed instances, while a base built from the
+       restructured logic gives 8,402, so ``make eco-budget`` fails.
+     - minor
+     - Not needed while the logic is not taken. The budget and its comment are set from the base that is built.
+     - ``make eco-budget``
+   * - T4
+     - The output units' next-ownership signal stays wired to the top level, where nothing reads it once the
+       input heads take the joined credit and ownership signal.
+     - minor
+     - The unread port and its wiring are removed in the restructured logic.
+     - reading of the change

@@ -429,7 +429,7 @@ fast corners where the run reached a clock tree. Each run with a name has a reco
      - 168,216 placed cells
    * - eco-25
      - restructured loop
-     - ECO rounds on rtl-02, at 6.250 ns
+     - ECO rounds on rtl-02, at 6.250 ns; -0.078 in sign-off's slack check
      - -0.143
      - -17.69
      - +0.344, +0.086

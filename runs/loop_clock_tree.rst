@@ -313,7 +313,7 @@ against 4.639 ns for the old RTL, so the restructuring is worth about 0.2 ns of 
    * - sign-off's setup slack of the ECO layout at 6.250
      - -0.094
      - +0.016
-     - RTL02_SIGNOFF
+     - -0.078
      - not run
      - not run
 
@@ -321,7 +321,8 @@ rtl-01 was the first build of the restructured RTL. The floorplan then still siz
 area at 56%, so the die grew to 6.488 mm2, above the 6.300 mm2 of the locked outline goal, and every SRAM and pin
 moved; its ECO (eco-24) closed 6.250 ns in sign-off's slack check, with hold +0.095 ns. rtl-02 is the same RTL on
 the outline of release 1.1, which the floorplan now keeps fixed (5,207 sites by 662 rows): utilization rose to
-58.3%, and its ECO (eco-25) stopped at -0.143 ns on the flow's wires. synth-01 kept the RTL of release 1.1 and
+58.3%, and its ECO (eco-25) stopped at -0.143 ns on the flow's wires and -0.078 ns in sign-off's slack check.
+synth-01 kept the RTL of release 1.1 and
 let synthesis build for speed rather than trade spare time for area at 6.510 ns (its FLOW-041 note gives about
 1.6 ns of spare time to a build for speed): the loop then no longer limited the estimate, which the SRAM read
 path set at 5.85 ns, and its ECO (eco-26) reached -0.041 ns with 2,539 changed instances, again on a grown die
@@ -333,10 +334,13 @@ Outcome
 
 Of the three changes that the plan allowed, only the RTL restructuring moved the ECO's result, and it did so
 only where the die had grown by 3%. Both runs that came within 0.05 ns of 6.250 ns were built on a grown die at
-55.9% utilization; on the locked outline the restructured RTL sits at 58.3%, and its ECO ended where the base's
-ends. These runs do not separate the die, the utilization and the layout's own spread from run to run, which
-moves the ECO's result by several hundredths of a nanosecond. The restructured RTL costs 11.7% more cells for no
-gain on the locked outline, so it is not taken into the RTL; its patch is kept outside the repository. Synthesis for speed is
+55.9% utilization; on the locked outline the restructured RTL sits at 58.3%, and its ECO ended 0.016 ns
+better than the base's in sign-off's slack check (-0.078 against -0.094 ns) and still short. These runs do not
+separate the die, the utilization and the layout's own spread from run to run, which
+moves the ECO's result by several hundredths of a nanosecond. The restructured RTL costs 11.7% more cells for a
+gain on the
+locked outline within that spread, so it is not taken into the RTL; its patch is kept outside the repository.
+Synthesis for speed is
 not taken either, since the base keeps aiming at 153.6 MHz. The ECO miss stays listed in ``signoff/pending``
 with its best figure on the locked outline, -0.094 ns (eco-12, whole-4, release-2 ECO). What limits it is the
 loop's depth of 30 to 48 cells under a base that every stage builds to 6.510 ns and its margins, with an ECO
