@@ -226,7 +226,9 @@ move, and on a path of 30 to 48 cells its repairs gained 0.014 ns in sign-off's 
 (eco-20, eco-21). A loop tree gains at most the clock cost of 0.10 to 0.12 ns, which is about the miss, and
 only where the loop's data path keeps the speed that the base gave it. What was not tried: a tree with fewer
 levels than the tree builder makes (it keeps a fanout of 8 and builds two-way splits at the top), and the
-placement of the loop's logic cells, which carry no names of their own after synthesis.
+placement of the loop's logic cells, which carry no names of their own after synthesis. The SRAM tree's advance stayed at
+its target of 1.0 ns (1.07 to 1.16 ns measured in whole-3), since no SRAM read or input path is among the
+failing ends at 6.250 ns (eco-07 and eco-12).
 
 Two more ECO runs left the layout tool's slew repair out of the routed repair rounds, which had broken the reset
 path in eco-20: on tree-01 (eco-22) the TNS fell from -72.9 to -51.4 ns but the worst slack went to -0.196 ns,
