@@ -7,8 +7,12 @@ worked through the corrected plan and found four more cases. A third review read
 revision of release 1.2 (the stock register tree and placement, the allocation loop restructured cycle for
 cycle, the base rebuilt at 153.6 MHz and the ECO run again) against the specification, and found the four
 cases T1 to T4. It worked the round-robin, marker, packet, pop and credit cases through the restructured logic
-and found each next state equal to the old one. Every fix below is held in the Carvel-XBAR
-specification. Later work that changes the architecture gets the same review.
+and found each next state equal to the old one. A fourth review read the plan for a register tree with one
+subtree for the central island against the specification while the first run of that tree (island-1) was being
+built, and found the cases I1 to I8 before the runs island-2 and island-3; the Fix column says which were taken
+into the tree and which were not. Every fix below
+is held in the Carvel-XBAR specification unless it says otherwise. Later work that changes the architecture
+gets the same review.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +155,59 @@ specification. Later work that changes the architecture gets the same review.
      - minor
      - The unread port and its wiring are removed in the restructured logic.
      - reading of the change
+   * - I1
+     - Paths between the island and the slices (the hop into the head buffers, the crossbar register to the
+       link output register, credit returns, configuration, reset recovery) share only the port net when the
+       island's root buffer hangs on the clock port, against the register tree's root and first level today,
+       which costs them about 0.06 ns more of derated clock.
+     - serious
+     - The island's root buffer hangs on the net of the register tree's root buffer, so that these paths share
+       it (taken from island-2 on).
+     - runs island-2 and island-3, sign-off's slack check of island-3's base and ECO layout
+   * - I2
+     - The base is still repaired to 6.510 ns with its margins, so, as in tree-01, repair may stop once the
+       island meets them and give the tree's gain back as slower logic.
+     - serious
+     - Not taken: the base keeps its constraints and margins, and the ECO at 6.250 ns is the judge of the tree.
+     - ``make loop-clock`` on the base and the ECO layout, sign-off's slack check of the ECO layout
+   * - I3
+     - The scan chains are stitched by location, so each chain crosses between the two subtrees several times,
+       and each crossing is a shift path without logic between trees that share little, which adds hold cells.
+     - serious
+     - Not taken in these runs: the chains stay as stitched, and the shift paths' hold cells are counted.
+     - sign-off's hold in shift mode at the fast corner, ``make scan-check``, ``make cell-breakdown``
+   * - I4
+     - The island is balanced to the slices at the slow corner alone, and a later island is only reported.
+     - moderate
+     - The balance stays at the slow corner, as for the SRAM and AXI trees; both corners' island and slice
+       arrivals are printed after repair, and a later island is reported in the stage's log.
+     - the clock tree stage's log, sign-off's hold at the fast corner in both modes
+   * - I5
+     - The island's 256 clock gates each drive a 37-bit head buffer entry. A tree built on named nets leaves the
+       nets behind gates as they stand, so these registers get no tree (island-1: 2.7 ns of slew at a
+       register, 550 ps of skew).
+     - moderate
+     - The nets behind the island's gates are named in the same tree call (taken from island-3 on).
+     - run island-3's clock tree log, sign-off's slew and fanout checks
+   * - I6
+     - The ECO freezes the clock tree, so a new tree means a new base, with its own frozen start and its own
+       budget of 5% of its instances.
+     - moderate
+     - A base with the tree is signed off at 153.6 MHz in full, and the ECO configuration's budget and its
+       comment are set from it.
+     - ``make signoff``, ``make eco-budget``
+   * - I7
+     - The island's ``slot_return_valid`` reaches the SRAM enables and addresses within a cycle, and the island
+       is balanced to the slices' mean rather than to the read registers, so the SRAM inputs that start in the
+       island see a new skew.
+     - minor
+     - The SRAM advance stays at its target of 1.0 ns against the read registers; the SRAM inputs are timed by
+       sign-off's setup and hold at every corner.
+     - sign-off's slack check, ``make clock-report``
+   * - I8
+     - The groups are set by module and register name, not by placement; ``flits_out`` counts ``link_valid`` but
+       is read into ``cfg_rdata``.
+     - minor
+     - Not taken: the groups stay by module and name, with the output units' link-side registers (``link_*``,
+       ``return_pin_*``, ``flits_out``) on the slice tree.
+     - the clock tree stage's count of island clock pins

@@ -31,10 +31,72 @@ foreach iterm $sram_iterms {
   $iterm disconnect
 }
 
+# Take the island's clock pins off the core clock
+# With island_clock_tree set, the registers and clock gates of the central island (head buffers, allocator,
+# crossbar, cycle controller and the output units but their link side) get a subtree of their own, built
+# after the slice tree below one root buffer near the island's centre, so that island paths share the trunk
+# and that root. The link side of an output unit (link_*, return_pin_* and flits_out) stays on the slice tree.
+proc island_instance {name} {
+  set name [string map {\\ ""} $name]
+  if {[regexp {^g_port\[[0-9]+\]\.u_output_unit\.(link_valid|link_vc|link_flit|return_pin_valid|return_pin_vc|flits_out)} $name]} {
+    return 0
+  }
+  return [regexp {^(g_port\[[0-9]+\]\.(u_input_head|u_output_unit)|u_switch_alloc|u_crossbar|u_cycle_ctrl)\.} $name]
+}
+set island_iterms {}
+if {$island_clock_tree} {
+  set port_net [[$block findBTerm core_clk] getNet]
+  foreach iterm [$port_net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [island_instance [[$iterm getInst] getName]]} {
+      lappend island_iterms $iterm
+    }
+  }
+  if {[llength $island_iterms] == 0} {
+    error "cts: no island clock pins on the core clock"
+  }
+  foreach iterm $island_iterms {
+    $iterm disconnect
+  }
+  puts "cts: [llength $island_iterms] island clock pins taken off the core clock"
+}
+
 # Build the register trees
 set tree_start [clock seconds]
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
   {*}[options_for clock_tree_synthesis]
+
+# Hang the island on its own subtree
+# Its root buffer goes on the net of the register tree's root buffer, so that paths between the island and
+# the slices share that buffer, and the buffer insertion places it at the centre of the island's clock pins;
+# the net from the register tree's root to it is the trunk. The subtree is built with the register tree's
+# options, its skew bound included.
+if {[llength $island_iterms] > 0} {
+  set root_net [[[$block findInst clkbuf_0_core_clk] findITerm X] getNet]
+  foreach iterm $island_iterms {
+    $iterm connect $root_net
+  }
+  set island_clock_pins [lmap iterm $island_iterms {
+    get_pins [get_full_name [sta::find_instance [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]
+  }]
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $island_clock_pins -buffer_name island_clock_root -net_name island_clock
+  # The nets behind the island's clock gates get their trees in the same call, since a tree built on named
+  # nets leaves the nets behind gates as they stand.
+  set island_clock_nets [list [get_nets -of_objects [lindex $island_clock_pins 0]]]
+  foreach iterm $island_iterms {
+    set inst [$iterm getInst]
+    foreach output [$inst getITerms] {
+      if {[[$output getMTerm] getName] eq "GCLK" && [$output getNet] ne "NULL"} {
+        lappend island_clock_nets [get_nets [get_full_name [sta::find_net [[$output getNet] getName]]]]
+      }
+    }
+  }
+  puts "cts: island subtree on [llength $island_clock_nets] nets, [expr {[llength $island_clock_nets] - 1}] of them behind clock gates"
+  clock_tree_synthesis -sink_clustering_size $clock_cluster_size -buf_list $clock_buffers \
+    -clk_nets $island_clock_nets {*}[options_for clock_tree_synthesis]
+  set root_location [[$block findInst [get_full_name [lindex [get_cells island_clock_root*] 0]]] getLocation]
+  puts [format "cts: island subtree of %d clock pins below island_clock_root at %.1f %.1f um" [llength $island_clock_pins] \
+    [expr {[lindex $root_location 0] / 1000.0}] [expr {[lindex $root_location 1] / 1000.0}]]
+}
 
 # Hang the SRAMs on their own tree
 # Their root buffer sits on the clock port's net beside the register tree's root.
@@ -156,6 +218,34 @@ set register_arrival [mean_arrival $core_registers]
 set sram_root [get_pins -of_objects [get_cells sram_clock_root*] -filter "direction == input"]
 delay_tree $sram_root $sram_clock_pins [expr {$read_arrival - $sram_clock_advance}] sram_clock
 
+# Delay the island subtree to the slice registers
+# Paths between the island and the slices see both subtrees, so their mean arrivals are made equal at the
+# slow corner. The island subtree has come out the earlier one; where it comes out later, the gap is
+# reported, and both corners' arrivals are printed after repair.
+if {[llength $island_iterms] > 0} {
+  set island_names {}
+  foreach iterm $island_iterms {
+    dict set island_names [get_full_name [sta::find_instance [[$iterm getInst] getName]]] 1
+  }
+  set island_sample {}
+  set slice_sample {}
+  foreach pin $core_registers {
+    if {[dict exists $island_names [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend island_sample $pin
+    } else {
+      lappend slice_sample $pin
+    }
+  }
+  set slice_arrival [mean_arrival $slice_sample]
+  set island_root [get_pins -of_objects [get_cells island_clock_root*] -filter "direction == input"]
+  if {[mean_arrival $island_sample] < $slice_arrival} {
+    delay_tree $island_root $island_sample $slice_arrival island_clock
+  } else {
+    puts [format "cts: island registers at %.3f ns come after the slice registers at %.3f ns" [mean_arrival $island_sample] $slice_arrival]
+  }
+  set register_arrival [mean_arrival $core_registers]
+}
+
 # Delay the AXI tree to the core tree
 # Every AXI path starts or ends in the core domain and is timed with one core period, so both trees end together.
 delay_tree [tree_root [get_nets -of_objects [get_ports axi_clk]]] $axi_registers $register_arrival axi_clock
@@ -200,6 +290,10 @@ foreach corner {slow fast} {
   set read_arrival [mean_arrival $read_registers $corner]
   set sram_arrival [mean_arrival $sram_clock_pins $corner]
   set axi_arrival [mean_arrival $axi_registers $corner]
+  if {[llength $island_iterms] > 0} {
+    puts [format "cts: at %s, island registers at %.3f ns, slice registers at %.3f ns" $corner \
+      [mean_arrival $island_sample $corner] [mean_arrival $slice_sample $corner]]
+  }
   puts [format "cts: at %s, registers at %.3f ns, read registers at %.3f ns, AXI registers at %.3f ns, SRAM clocks at %.3f ns, %.3f ns ahead of the read registers" \
     $corner $register_arrival $read_arrival $axi_arrival $sram_arrival [expr {$read_arrival - $sram_arrival}]]
 }

@@ -104,6 +104,11 @@ set place_density 0.65
 set clock_cluster_size 8
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# Give the island a subtree of its own
+# 1 hangs the registers and clock gates of the central island below one root buffer near its centre, fed from
+# the clock port, and the port slices' registers on the rest of the register tree.
+set island_clock_tree 1
+
 # Clock the SRAMs early
 # The SRAM clock pins run this far ahead of the register tree at the slow corner, which gives the read
 # path its margin; a step of the balance loop may leave it off by up to a quarter of a buffer delay.
