@@ -33,13 +33,14 @@ figure = "period_ns"
 max = 6.25
 
 # ECO instance budget, 5% of the base database's instances
-# make eco-budget counts the components of the base DEF, the layout built from commit fb5de13: 285,884 instances,
-# 129,047 of them fill cells and 156,837 without them. 5% of the smaller count, rounded down, is 7,841.
-# make eco-budget fails once a rebuilt base gives another figure than this max.
+# make eco-budget counts the components of the base DEF, the layout built with the synthesis for speed and the
+# island's clock subtree (run island-3): 289,295 instances, 123,687 of them fill cells and 165,608 without them.
+# 5% of the smaller count, rounded down, is 8,280. make eco-budget fails once a rebuilt base gives another figure
+# than this max.
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 7841
+max = 8280
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
