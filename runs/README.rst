@@ -535,6 +535,69 @@ fast corners where the run reached a clock tree. Each run with a name has a reco
      - n/a
      - 0
      - 4,828 changed instances
+   * - util-01
+     - 76eb290
+     - ``make final`` and ``make check-floorplan`` on bdf8869 with an empty build folder, equal to release-3
+     - +0.099
+     - 0
+     - +0.316, +0.099
+     - 1 track
+     - 0
+     - 156,821 placed cells, 63.8% at placement
+   * - speed-1
+     - 76eb290
+     - routed, synthesis for speed; sign-off's slack check on the base
+     - -0.00217
+     - -0.00217
+     - +0.298, +0.103
+     - 29 tracks
+     - 0
+     - 159,160 placed cells
+   * - eco-31
+     - 76eb290
+     - ECO rounds on speed-1 at 6.250 ns; +0.0164 in sign-off's slack check
+     - +0.001
+     - 0
+     - +0.319, +0.103
+     - n/a
+     - 0
+     - 3,445 changed instances of 7,958
+   * - island-1
+     - 76eb290
+     - clock tree, stopped: speed-1 with the island on a subtree from the clock port
+     - -0.499
+     - -138.6
+     - +0.074, -0.004
+     - n/a
+     - n/a
+     - n/a
+   * - island-2
+     - 76eb290
+     - clock tree, stopped: island root below the register tree's root
+     - -0.682
+     - -1,452
+     - +0.052, +0.047
+     - n/a
+     - n/a
+     - n/a
+   * - island-3
+     - 76eb290
+     - routed, nets behind the island's gates in the subtree; sign-off's slack check on the base
+     - +0.140
+     - 0
+     - +0.236, +0.055
+     - 55 tracks
+     - 0
+     - 165,592 placed cells
+   * - eco-32
+     - 76eb290
+     - ECO rounds on island-3 at 6.250 ns; +0.0015 in sign-off's slack check
+     - -0.035
+     - -0.108
+     - +0.289, +0.077
+     - n/a
+     - 0
+     - 5,306 changed instances of 8,280
 
 Records
 -------
@@ -554,3 +617,4 @@ Records
 - ``whole-5``: `Clean sign-off run after the loop work <signoff_whole_5.rst>`_
 - ``loop-00`` to ``tree-05``, ``rtl-01``, ``rtl-02``, ``synth-01``, ``scan-01`` and ``eco-20`` to ``eco-27``: `The allocation loop: clock tree, placement and logic depth <loop_clock_tree.rst>`_
 - ``release-3`` and ``release-3 ECO``: `Release 1.2 <release_1_2.rst>`_
+- ``util-01``, ``speed-1``, ``island-1`` to ``island-3``, ``eco-31`` and ``eco-32``: `The 160 MHz revision: synthesis for speed and a clock subtree for the island <speed_island.rst>`_
