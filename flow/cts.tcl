@@ -79,20 +79,25 @@ if {[llength $island_iterms] > 0} {
     get_pins [get_full_name [sta::find_instance [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]
   }]
   insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $island_clock_pins -buffer_name island_clock_root -net_name island_clock
-  # The nets behind the island's clock gates get their trees in the same call, since a tree built on named
-  # nets leaves the nets behind gates as they stand.
-  set island_clock_nets [list [get_nets -of_objects [lindex $island_clock_pins 0]]]
+  # A tree built on named nets leaves the nets behind gates as they stand, so the nets behind the island's
+  # clock gates get their trees first. The island's net is built after them, so that it counts the delay
+  # behind each gate and balances the gated registers against the others.
+  set gated_nets {}
   foreach iterm $island_iterms {
     set inst [$iterm getInst]
     foreach output [$inst getITerms] {
       if {[[$output getMTerm] getName] eq "GCLK" && [$output getNet] ne "NULL"} {
-        lappend island_clock_nets [get_nets [get_full_name [sta::find_net [[$output getNet] getName]]]]
+        lappend gated_nets [get_nets [get_full_name [sta::find_net [[$output getNet] getName]]]]
       }
     }
   }
-  puts "cts: island subtree on [llength $island_clock_nets] nets, [expr {[llength $island_clock_nets] - 1}] of them behind clock gates"
+  puts "cts: island subtree with [llength $gated_nets] nets behind clock gates"
+  if {[llength $gated_nets] > 0} {
+    clock_tree_synthesis -sink_clustering_size $clock_cluster_size -buf_list $clock_buffers \
+      -clk_nets $gated_nets {*}[options_for clock_tree_synthesis]
+  }
   clock_tree_synthesis -sink_clustering_size $clock_cluster_size -buf_list $clock_buffers \
-    -clk_nets $island_clock_nets {*}[options_for clock_tree_synthesis]
+    -clk_nets [get_nets -of_objects [lindex $island_clock_pins 0]] {*}[options_for clock_tree_synthesis]
   set root_location [[$block findInst [get_full_name [lindex [get_cells island_clock_root*] 0]]] getLocation]
   puts [format "cts: island subtree of %d clock pins below island_clock_root at %.1f %.1f um" [llength $island_clock_pins] \
     [expr {[lindex $root_location 0] / 1000.0}] [expr {[lindex $root_location 1] / 1000.0}]]
@@ -208,6 +213,42 @@ set sram_arrival [mean_arrival $sram_clock_pins]
 puts [format "cts: registers at %.3f ns, %d SRAM read registers at %.3f ns, SRAMs at %.3f ns, AXI registers at %.3f ns" \
   [mean_arrival $core_registers] [llength $read_registers] [mean_arrival $read_registers] $sram_arrival [mean_arrival $axi_registers]]
 
+# Balance the island subtree and the slices
+# Paths between the island and the slices see both subtrees, so their mean arrivals are made equal at the
+# slow corner, before the SRAM tree is timed against the read registers in the slices. The earlier side is
+# delayed: the island at its root buffer, or the slices behind a buffer of their own that takes the other
+# loads of the register tree's root buffer. Both corners' arrivals are printed after repair.
+if {[llength $island_iterms] > 0} {
+  # The registers behind the island's clock gates count with the island.
+  set island_sample {}
+  set slice_sample {}
+  foreach pin $core_registers {
+    if {[island_instance [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend island_sample $pin
+    } else {
+      lappend slice_sample $pin
+    }
+  }
+  set island_arrival [mean_arrival $island_sample]
+  set slice_arrival [mean_arrival $slice_sample]
+  puts [format "cts: island registers at %.3f ns, slice registers at %.3f ns" $island_arrival $slice_arrival]
+  if {$island_arrival < $slice_arrival} {
+    set island_root [get_pins -of_objects [get_cells island_clock_root*] -filter "direction == input"]
+    delay_tree $island_root $island_sample $slice_arrival island_clock
+  } else {
+    set slice_tops {}
+    foreach iterm [[[[$block findInst clkbuf_0_core_clk] findITerm X] getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && ![string match island_clock_root* [[$iterm getInst] getName]]} {
+        lappend slice_tops [get_pins [get_full_name [sta::find_instance [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]]
+      }
+    }
+    puts "cts: [llength $slice_tops] slice tree loads of the register tree's root go behind slice_clock_root"
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $slice_tops -buffer_name slice_clock_root -net_name slice_clock
+    set slice_root [get_pins -of_objects [get_cells slice_clock_root*] -filter "direction == input"]
+    delay_tree $slice_root $slice_sample $island_arrival slice_clock
+  }
+}
+
 # Delay the register tree where the SRAM tree is too slow
 set register_root [get_pins clkbuf_0_core_clk/A]
 delay_tree $register_root $read_registers [expr {$sram_arrival + $sram_clock_advance}] register_clock
@@ -217,34 +258,6 @@ set register_arrival [mean_arrival $core_registers]
 # Delay the SRAM tree to its advance
 set sram_root [get_pins -of_objects [get_cells sram_clock_root*] -filter "direction == input"]
 delay_tree $sram_root $sram_clock_pins [expr {$read_arrival - $sram_clock_advance}] sram_clock
-
-# Delay the island subtree to the slice registers
-# Paths between the island and the slices see both subtrees, so their mean arrivals are made equal at the
-# slow corner. The island subtree has come out the earlier one; where it comes out later, the gap is
-# reported, and both corners' arrivals are printed after repair.
-if {[llength $island_iterms] > 0} {
-  set island_names {}
-  foreach iterm $island_iterms {
-    dict set island_names [get_full_name [sta::find_instance [[$iterm getInst] getName]]] 1
-  }
-  set island_sample {}
-  set slice_sample {}
-  foreach pin $core_registers {
-    if {[dict exists $island_names [get_full_name [get_cells -of_objects $pin]]]} {
-      lappend island_sample $pin
-    } else {
-      lappend slice_sample $pin
-    }
-  }
-  set slice_arrival [mean_arrival $slice_sample]
-  set island_root [get_pins -of_objects [get_cells island_clock_root*] -filter "direction == input"]
-  if {[mean_arrival $island_sample] < $slice_arrival} {
-    delay_tree $island_root $island_sample $slice_arrival island_clock
-  } else {
-    puts [format "cts: island registers at %.3f ns come after the slice registers at %.3f ns" [mean_arrival $island_sample] $slice_arrival]
-  }
-  set register_arrival [mean_arrival $core_registers]
-}
 
 # Delay the AXI tree to the core tree
 # Every AXI path starts or ends in the core domain and is timed with one core period, so both trees end together.
