@@ -34,13 +34,13 @@ max = 6.25
 
 # ECO instance budget, 5% of the base database's instances
 # make eco-budget counts the components of the base DEF, the layout built with the synthesis for speed and the
-# island's clock subtree (run island-3): 289,295 instances, 123,687 of them fill cells and 165,608 without them.
-# 5% of the smaller count, rounded down, is 8,280. make eco-budget fails once a rebuilt base gives another figure
+# island's clock subtree (run island-4): 289,801 instances, 130,713 of them fill cells and 159,088 without them.
+# 5% of the smaller count, rounded down, is 7,954. make eco-budget fails once a rebuilt base gives another figure
 # than this max.
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 8280
+max = 7954
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
