@@ -179,16 +179,22 @@ gets the same review.
    * - I4
      - The island is balanced to the slices at the slow corner alone, and a later island is only reported.
      - moderate
-     - The balance stays at the slow corner, as for the SRAM and AXI trees; both corners' island and slice
-       arrivals are printed after repair, and a later island is reported in the stage's log.
-     - the clock tree stage's log, sign-off's hold at the fast corner in both modes
+     - The balance stays at the slow corner, as for the SRAM and AXI trees, and both corners' island and slice
+       arrivals are printed after repair. From island-4 on, the earlier side is delayed, the island at its root
+       or the slices behind a buffer of their own, and the balance comes before the SRAM tree is timed, with the
+       registers behind the island's gates counted with the island (in island-3 they counted with the slices,
+       and the clock report then found the SRAM clocks 1.41 to 1.49 ns ahead of the register tree).
+     - the clock tree stage's log, ``make clock-report`` at both corners, sign-off's hold at the fast corner in
+       both modes
    * - I5
      - The island's 256 clock gates each drive a 37-bit head buffer entry. A tree built on named nets leaves the
        nets behind gates as they stand, so these registers get no tree (island-1: 2.7 ns of slew at a
        register, 550 ps of skew).
      - moderate
-     - The nets behind the island's gates are named in the same tree call (taken from island-3 on).
-     - run island-3's clock tree log, sign-off's slew and fanout checks
+     - The nets behind the island's gates get their trees (from island-3 on). In island-3 they were named in
+       the island's own call, which left the gated registers 0.6 ns after the others; from island-4 on they are
+       built first, and the island's net after them, so that its tree counts the delay behind each gate.
+     - the clock tree logs of island-3 and island-4, sign-off's slew and fanout checks
    * - I6
      - The ECO freezes the clock tree, so a new tree means a new base, with its own frozen start and its own
        budget of 5% of its instances.

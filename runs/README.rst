@@ -598,6 +598,51 @@ fast corners where the run reached a clock tree. Each run with a name has a reco
      - n/a
      - 0
      - 5,306 changed instances of 8,280
+   * - whole-6
+     - 76eb290
+     - ``make signoff`` with --record on a fresh clone of 913c28a, stopped in the bench checks after CI failed the clock report; layouts equal island-3's
+     - +0.146
+     - 0
+     - +0.244, +0.058
+     - 55 tracks
+     - 0
+     - 165,592 placed cells
+   * - island-4
+     - 76eb290
+     - routed, gated nets built before the island's net, island and slices balanced first; sign-off's slack check on the base
+     - +0.0747
+     - 0
+     - +0.307, +0.088
+     - 31 tracks
+     - 0
+     - 159,072 placed cells
+   * - eco-33
+     - 76eb290
+     - ECO rounds on island-4 at 6.250 ns; -0.0414 on 5 ends in sign-off's slack check
+     - -0.080
+     - -0.549
+     - +0.334, +0.099
+     - n/a
+     - 0
+     - 5,645 changed instances of 7,954
+   * - island-5
+     - 76eb290
+     - routed, island-4 with the gated nets in the island's call
+     - +0.144
+     - 0
+     - +0.288, +0.080
+     - 62 tracks
+     - 0
+     - 165,902 placed cells
+   * - eco-34
+     - 76eb290
+     - ECO rounds on island-5 at 6.250 ns
+     - -0.105
+     - -3.018
+     - +0.285, +0.078
+     - n/a
+     - 0
+     - 2,686 changed instances of 8,295
 
 Records
 -------
@@ -617,4 +662,4 @@ Records
 - ``whole-5``: `Clean sign-off run after the loop work <signoff_whole_5.rst>`_
 - ``loop-00`` to ``tree-05``, ``rtl-01``, ``rtl-02``, ``synth-01``, ``scan-01`` and ``eco-20`` to ``eco-27``: `The allocation loop: clock tree, placement and logic depth <loop_clock_tree.rst>`_
 - ``release-3`` and ``release-3 ECO``: `Release 1.2 <release_1_2.rst>`_
-- ``util-01``, ``speed-1``, ``island-1`` to ``island-3``, ``eco-31`` and ``eco-32``: `The 160 MHz revision: synthesis for speed and a clock subtree for the island <speed_island.rst>`_
+- ``util-01``, ``speed-1``, ``island-1`` to ``island-5``, ``eco-31`` to ``eco-34`` and ``whole-6``: `The 160 MHz revision: synthesis for speed and a clock subtree for the island <speed_island.rst>`_

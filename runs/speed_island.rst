@@ -27,6 +27,17 @@ Runs
 - island-3: island-2 with the nets behind the island's clock gates built in the same call; routed, sign-off's
   slack check on the base.
 - eco-32: ``make eco`` on island-3, sign-off's slack check on the ECO configuration.
+- whole-6: ``make signoff`` with ``--record`` on a fresh clone of commit 913c28a (island-3's flow). Its rebuilt
+  base and ECO layouts equalled island-3's and eco-32's byte for byte. A dry run of CI on the same commit then
+  failed ``make clock-report`` (below), and whole-6 was stopped 15 minutes in, during the bench checks.
+- island-4: island-3 with the nets behind the gates built before the island's own net, and the island and the
+  slices balanced before the SRAM tree, the registers behind the island's gates counted with the island and
+  the earlier side delayed; routed, ``make clock-report``, sign-off's slack check on the base.
+- eco-33: ``make eco`` on island-4, sign-off's slack check on the ECO configuration.
+- island-5: island-4 with the gated nets built in the island's own call, as in island-3; routed, ``make
+  clock-report``, sign-off's slack check on the base.
+- eco-34: ``make eco`` on island-5. Sign-off's slack check of its layout was not run, since the flow's wires
+  read it 0.025 ns behind eco-33.
 
 Synthesis for speed (speed-1)
 -----------------------------
@@ -64,7 +75,7 @@ Global routing of speed-1 overflowed by 29 tracks on 24 edges before detailed ro
 at the west slice mouths of ports 14 and 15 (x 720 to 1,030 um, y 1,526 to 1,663 um) and of port 10 (x 720 um,
 y 151 um). Detailed routing left no violation.
 
-A clock subtree for the island (island-1 to island-3)
+A clock subtree for the island (island-1 to island-5)
 -----------------------------------------------------
 
 The plan hangs every register and clock gate of the central island (head buffers, allocator, crossbar, cycle
@@ -76,53 +87,113 @@ specification while island-1 was building; its findings I1 to I8 are in the `des
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 28 12 12 12 12 12 12
 
    * - Figure, slow corner unless named
      - speed-1
      - island-1
      - island-2
      - island-3
-   * - island clock pins on the subtree (nets behind gates built with it)
+     - island-4
+     - island-5
+   * - nets behind the island's 256 gates
      - n/a
-     - 8,994 (0 of 256)
-     - 8,994 (0 of 256)
-     - 8,994 (256 of 256)
+     - not built
+     - not built
+     - in the island's call
+     - built first
+     - in the island's call
    * - island subtree as built: latency, skew, worst slew at a register, ns
      - n/a
      - 2.229 to 2.779, 0.550, 2.749
      - 2.229 to 2.779, 0.550, 2.749
      - 1.088 to 1.199, 0.112, 0.078
+     - 1.634 to 1.793, 0.159, 0.086
+     - 1.088 to 1.199, 0.112, 0.078
    * - island and slice registers after repair, mean, slow; fast
      - 2.544 for all; 1.250
      - 2.858, 2.505; 1.413, 1.212
      - 3.276, 2.722; 1.581, 1.305
-     - 2.377, 2.589; 1.114, 1.223
-   * - SRAM clocks ahead of the read registers, slow
+     - 2.377, 2.589; 1.114, 1.223 (gated registers with the slices)
+     - 2.183, 2.215; 1.061, 1.078
+     - 2.096, 2.132; 1.017, 1.050
+   * - SRAM clocks ahead of the read registers at the clock tree stage
      - 1.004
      - 0.996
      - 1.066
      - 1.052
+     - 0.953
+     - 1.011
    * - setup WNS at 6.510 after the clock tree's repair
      - +0.151
      - -0.499
      - -0.682
      - -0.191
+     - +0.104
+     - +0.108
    * - setup WNS at global routing, after its repair, routed
      - -0.135, +0.044, +0.056
      - stopped
      - stopped
      - -0.399, +0.166, +0.146
+     - -0.118, +0.227, +0.073
+     - -0.197, -0.363, +0.144
    * - hold WNS routed, slow and fast
      - +0.301, +0.081
      - stopped
      - stopped
      - +0.244, +0.058
+     - +0.314, +0.090
+     - +0.288, +0.080
    * - routed cells
      - 159,160
      - n/a
      - n/a
      - 165,592
+     - 159,072
+     - 165,902
+   * - global routing overflow before detailed routing, tracks on edges
+     - 29 on 24
+     - n/a
+     - n/a
+     - 55 on 49
+     - 31 on 28
+     - 62 on 52
+   * - ``make clock-report``
+     - not run
+     - n/a
+     - n/a
+     - FAIL
+     - PASS
+     - PASS
+   * - sign-off's slack check of the base: setup at 6.510, hold slow, hold fast, shift setup
+     - -0.00217, +0.298, +0.103, +14.69
+     - n/a
+     - n/a
+     - +0.1397, +0.2356, +0.0553, +14.58
+     - +0.0747, +0.3071, +0.0884, +14.67
+     - not read
+   * - ECO: budget, round 0, result on the flow's wires
+     - 7,958; -0.204; +0.001 (eco-31)
+     - n/a
+     - n/a
+     - 8,280; -0.114; -0.035 (eco-32)
+     - 7,954; -0.187; -0.080 (eco-33)
+     - 8,295; -0.116; -0.105 (eco-34)
+   * - ECO: changed instances
+     - 3,445
+     - n/a
+     - n/a
+     - 5,306
+     - 5,645
+     - 2,686
+   * - sign-off's slack check of the ECO layout at 6.250: setup, hold fast
+     - +0.0164, +0.103
+     - n/a
+     - n/a
+     - +0.0015, +0.0772
+     - -0.0414 (5 ends), +0.0990
+     - not run
 
 island-1 left the root buffer on the clock port, and its subtree call had neither the register tree's skew
 bound nor the nets behind the island's 256 clock gates. A tree built on named nets leaves the nets behind gates
@@ -131,12 +202,28 @@ of the subtree with chains of single buffers (17 levels) to balance it against t
 0.35 ns after the slices, and the clock tree stage ended at -0.499 ns. island-2 moved the root below the
 register tree's root buffer (review finding I1) and set the skew bound; with the gated nets still unbuilt the
 subtree was the same and the island came out 0.55 ns late (-0.682 ns). island-3 named the gated nets in the
-same call (finding I5): the subtree came to 1.09 to 1.20 ns with 0.112 ns of skew, two delay cells ahead of its
-root brought it to the slices' mean at the balance, and repair left the island 0.21 ns before the slices.
+same call (finding I5): the subtree came to 1.09 to 1.20 ns with 0.112 ns of skew, but each gated net was built
+as a tree of its own, 0.45 to 0.62 ns below its gate, so the 9,472 head buffer registers behind the gates came
+out about 0.6 ns after the island's other registers. The balance then counted them with the slices, since it
+sorted the sample by the clock pins taken off the port, and delayed the island to a slice mean that they
+raised.
 
-Sign-off's slack check of island-3's base passed all 39 items: setup +0.1397 ns at 6.510 ns, hold +0.2356 ns
-slow and +0.0553 ns fast, shift setup +14.58 ns. The worst hold at the fast corner in both modes is a shift
-path from a slice read register to a head buffer's scan input, between the two subtrees (finding I3).
+Sign-off's slack check of island-3's base passed all 39 items, and that of its ECO layout (eco-32) met 6.250 ns
+by 0.0015 ns. The dry run of CI on its commit then failed ``make clock-report``: every SRAM clock ran 1.41 to
+1.49 ns ahead of the mean of the register tree, outside 0.8 to 1.2 ns, while it ran 1.06 to 1.12 ns ahead of its
+own read registers. With the gated registers late and the slices, the read registers' own tree, early, the
+register tree's mean lay 0.36 ns after the read registers. island-3 therefore did not keep the SRAM advance,
+and was not taken.
+
+island-4 builds the gated nets first and the island's net after them, so that the island's tree counts the
+delay behind each gate, counts the registers behind the island's gates with the island, and balances the two
+sides before the SRAM tree is timed: the island came out 0.31 ns after the slices, and the slices were delayed
+behind a buffer of their own (``slice_clock_root``, two delay cells). The clock report passed at both corners
+(the SRAM clocks 0.93 to 1.01 ns ahead of the register tree and of the read registers at slow), and the base
+placed about as many cells as speed-1. The island's tree is deeper now (1.63 to 1.79 ns), and the delay that
+island-3 shared ahead of the island's root now lies below it. island-5 went back to building the gated nets in
+the island's call with island-4's balance: it placed 6,800 more cells, its global routing repair ended at
+-0.363 ns, and its ECO ended 0.025 ns behind eco-33 on the flow's wires.
 
 The loop's clock
 ----------------
@@ -147,7 +234,7 @@ logic depth <loop_clock_tree.rst>`_).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 11 11 11 11 11 11
+   :widths: 26 9 9 9 9 9 9 9 9
 
    * - Figure, ns
      - loop-00 base
@@ -156,6 +243,8 @@ logic depth <loop_clock_tree.rst>`_).
      - eco-31
      - island-3
      - eco-32
+     - island-4
+     - eco-33
    * - worst loop slack at 6.250
      - -0.108
      - -0.096
@@ -163,6 +252,8 @@ logic depth <loop_clock_tree.rst>`_).
      - +0.031
      - -0.103
      - +0.001
+     - -0.186
+     - -0.041
    * - clock arrival where the two paths part
      - 0.577
      - 0.593
@@ -170,6 +261,8 @@ logic depth <loop_clock_tree.rst>`_).
      - 0.680
      - 1.417
      - 1.449
+     - 0.710
+     - 0.731
    * - launch and capture clock below that pin
      - 1.833, 1.621
      - 1.911, 1.666
@@ -177,6 +270,8 @@ logic depth <loop_clock_tree.rst>`_).
      - 2.160, 1.912
      - 1.178, 1.044
      - 1.253, 1.056
+     - 1.721, 1.539
+     - 1.769, 1.543
    * - pessimism credit
      - 0.055
      - 0.056
@@ -184,6 +279,8 @@ logic depth <loop_clock_tree.rst>`_).
      - 0.065
      - 0.135
      - 0.138
+     - 0.068
+     - 0.070
    * - clock cost (launch after capture, derated, less the credit)
      - 0.212
      - 0.246
@@ -191,6 +288,8 @@ logic depth <loop_clock_tree.rst>`_).
      - 0.248
      - 0.134
      - 0.197
+     - 0.181
+     - 0.226
    * - data path cells, wires
      - 5.377, 0.183
      - 5.289, 0.168
@@ -198,6 +297,8 @@ logic depth <loop_clock_tree.rst>`_).
      - 5.180, 0.190
      - 5.414, 0.205
      - 5.243, 0.197
+     - 5.403, 0.194
+     - 5.233, 0.193
    * - cells on the data path, mean
      - 36.1
      - 40.5
@@ -205,47 +306,67 @@ logic depth <loop_clock_tree.rst>`_).
      - 37.2
      - 31.2
      - 36.4
+     - 31.5
+     - 36.6
 
-With the island on one subtree, 185 of the 200 worst loop paths part at the island's root buffer, 1.42 ns from
-the port, against the register tree's first level at 0.58 to 0.68 ns before, and the unshared tree on each side
-falls from about 2.0 to 1.1 ns. The credit doubles and the loop's clock cost falls from 0.242 to 0.134 ns on the
-base. The base's repair again gave part of that back as slower logic (5.414 ns of cells against 5.368 ns),
-as in tree-01, so the base's loop ends 0.103 ns short of 6.250 ns; the ECO then took the data path to 5.243 ns,
-and its own moves skewed the loop's clock by 0.06 ns more (launch after capture without derates 0.082 ns
-against 0.023 ns).
-
-The ECO on island-3 (eco-32)
-----------------------------
-
-The budget recounted from island-3's base is 8,280 (289,295 instances, 123,687 of them fill cells, 165,608
-without them). The ECO started at -0.114 ns and -26.38 ns of TNS at 6.250 ns, and kept four rounds: -0.095,
--0.058, -0.078 (kept for its TNS) and -0.035 ns, ending at -0.108 ns of TNS on the flow's wires with 5,306
-changed instances (3,605 added, 1,017 resized, 684 moved) and hold +0.290 ns slow and +0.076 ns fast.
-
-Sign-off's slack check of the ECO layout passed every item but the pending row, which it asked to remove:
-
-.. code-block:: text
-
-   setup/func/slow_1p08V_125C: 0.001536 ns (at least 0),
-     g_port[4].u_input_head.vc_request[43]$_DFF_PP0_/Q to g_port[15].u_input_head.vc_request[50]$_DFF_PP0_/D
-   hold/func/fast_1p32V_m40C: 0.077206 ns (at least 0)
-   pending/setup/func/slow_1p08V_125C: nothing fails under the pending row ... remove the row
+In island-3, 185 of the 200 worst loop paths part at the island's root buffer, 1.42 ns from the port, since the
+two delay cells ahead of that root are shared: the unshared tree on each side falls to about 1.1 ns, the credit
+doubles and the loop's clock cost falls from 0.242 to 0.134 ns. In island-4 every loop path still shares the
+island's root, but the root sits 0.57 to 0.71 ns from the port with no delay ahead of it, and the tree below it
+is the deeper one that balances the gated registers: the unshared tree is 1.5 to 1.7 ns on each side and the
+clock cost 0.181 ns, between speed-1's and island-3's. In every run the base's repair left the loop's data path
+at 5.37 to 5.41 ns of cells at 6.250 ns, as the base is repaired to 6.510 ns and its margins; the ECO then took
+it to 5.18 to 5.24 ns.
 
 What was taken
 --------------
 
-Both steps together were taken into the flow: the synthesis for speed and the island's subtree (commits 06d3985
-and 41a4ee4), since the ECO revision then passes sign-off's slack check at 6.250 ns and the base keeps setup at
-6.510 ns and hold in sign-off's slack check. The ECO's budget became 8,280 and its setup row left
-``signoff/pending`` (commit 913c28a). Speed-1 alone met 6.250 ns with more margin (+0.0164 against +0.0015 ns)
-but missed the base's own target. The margin of the ECO is 1.5 ps: the layout is reproduced exactly at the
-pinned thread counts, but any change of the base draws it anew.
+Both steps together were taken into the flow as island-4 builds them: the synthesis for speed (commit 06d3985)
+and the island's subtree (commits 41a4ee4 and 4509a44). island-4's ECO layout improves sign-off's slack check
+at 6.250 ns from -0.094 ns on 51 ends to -0.0414 ns on 5 ends, by more than 0.03 ns, while the base keeps setup
+at 6.510 ns (+0.0747 ns), hold (+0.0884 ns at fast), shift setup (+14.67 ns) and the SRAM clock advance in
+sign-off's slack check and the clock report. The ECO's budget became 7,954 and its setup row in
+``signoff/pending`` carries the new figure (commit 5c94de5). The whole sign-off of that flow, with the IR drop,
+the decks and the views, is run whole-7 below.
+
+Two layouts met 6.250 ns in sign-off's slack check but missed a target of the base: speed-1 alone, whose base
+was 0.002 ns short of 6.510 ns on one crossbar path, and island-3, whose SRAM clocks ran 1.41 to 1.49 ns ahead
+of the register tree. Neither was taken. What limits island-4 is the loop's data path, which the base leaves at
+about 5.40 ns of cells as it repairs to 6.510 ns, and the ECO's moves, which took it to 5.23 ns and skewed the
+loop's clock by another 0.04 ns; the ECO may only size, buffer and move.
 
 Not tried: the scan chains stitched per subtree (finding I3), the island's groups set by placement rather than
 by module (I8), and a balance of the island at both corners (I4).
 
-Global routing of island-3 overflowed by 55 tracks on 49 edges before detailed routing, mostly at the west slice
-mouth of port 14 (x 600 to 830 um, y 1,400 to 1,700 um, where the SRAM's pin edge meets the island), with single
-tracks at ports 10, 15 and the east side; island-3 places 6,400 more cells than speed-1, mostly repair after
-the clock tree and at global routing. Detailed routing left no violation. The mouth thinning of the floorplan
-was not changed, since any change of the base draws the ECO's 1.5 ps anew; the overflow stays listed.
+The abstract
+------------
+
+The base abstract of island-4 (``make build/views/base/carvel_xbar.lef``) was compared with that of release 1.2's
+layout rebuilt in util-01, which equals release 1.1's, by a short script that reads each pin's direction, use
+and shapes and each obstruction layer's rectangles:
+
+.. code-block:: text
+
+   pins 1402 1402 equal
+   size SIZE 2507.04 BY 2509.92 ; | SIZE 2507.04 BY 2509.92 ; equal
+   Metal1     29    29 rectangles, equal
+   Metal2   1120  1164 rectangles, differ, 51,657 um2 of 6.29 mm2 covered differently
+   Metal3   1885  2034 rectangles, differ, 107,890 um2
+   Metal4   5573  6549 rectangles, differ, 431,990 um2
+   Metal5   3696  3980 rectangles, differ, 453,995 um2
+   TopMetal1  36    36 rectangles, equal
+
+The outline, all 1,402 pins with their layers and shapes, the Metal1 obstructions, the TopMetal1 straps and the
+open keep-out equal release 1.1's. The obstructions of Metal2 to Metal5 are those of the block's own wiring, as
+the integration notes say, so they follow the new layout and are not equal to release 1.1's; the chip's router
+must read the new abstract.
+
+Global routing
+--------------
+
+Global routing of island-4 overflowed by 31 tracks on 28 edges before detailed routing (release 1.2: 1 track).
+The 12 edges that its congestion report lists lie at the west slice mouth of port 14, where its SRAM's pin edge
+meets the island (11 edges, x 700 to 1,000 um, y 1,500 to 1,700 um), and at the south-east slice mouth (one
+edge, x 1,700 um, y 200 um). Detailed routing left no violation. The
+mouth thinning of the floorplan was not changed in these runs, since any change of the base draws its ECO anew;
+the overflow stays listed.
