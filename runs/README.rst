@@ -643,6 +643,24 @@ fast corners where the run reached a clock tree. Each run with a name has a reco
      - n/a
      - 0
      - 2,686 changed instances of 8,295
+   * - whole-7
+     - 76eb290
+     - ``make signoff`` with --record on a fresh clone of 5c94de5: base SIGNOFF PASS, layouts equal island-4's
+     - +0.0747
+     - 0
+     - +0.307, +0.088
+     - 31 tracks
+     - 0
+     - 159,072 placed cells
+   * - whole-7 ECO
+     - 76eb290
+     - the same run's ECO configuration: SIGNOFF OPEN on the listed setup miss alone, own checks passed
+     - -0.041
+     - -0.099
+     - +0.099
+     - n/a
+     - 0
+     - 5,645 changed instances
 
 Records
 -------
@@ -663,3 +681,4 @@ Records
 - ``loop-00`` to ``tree-05``, ``rtl-01``, ``rtl-02``, ``synth-01``, ``scan-01`` and ``eco-20`` to ``eco-27``: `The allocation loop: clock tree, placement and logic depth <loop_clock_tree.rst>`_
 - ``release-3`` and ``release-3 ECO``: `Release 1.2 <release_1_2.rst>`_
 - ``util-01``, ``speed-1``, ``island-1`` to ``island-5``, ``eco-31`` to ``eco-34`` and ``whole-6``: `The 160 MHz revision: synthesis for speed and a clock subtree for the island <speed_island.rst>`_
+- ``whole-7`` and ``whole-7 ECO``: `Clean sign-off run of the flow with the island's clock subtree <signoff_whole_7.rst>`_

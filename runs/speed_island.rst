@@ -327,13 +327,19 @@ at 6.250 ns from -0.094 ns on 51 ends to -0.0414 ns on 5 ends, by more than 0.03
 at 6.510 ns (+0.0747 ns), hold (+0.0884 ns at fast), shift setup (+14.67 ns) and the SRAM clock advance in
 sign-off's slack check and the clock report. The ECO's budget became 7,954 and its setup row in
 ``signoff/pending`` carries the new figure (commit 5c94de5). The whole sign-off of that flow, with the IR drop,
-the decks and the views, is run whole-7 below.
+the decks and the views, is run whole-7 (`Clean sign-off run of the flow with the island's clock subtree
+<signoff_whole_7.rst>`_): the base signed off (SIGNOFF PASS) and the ECO revision read SIGNOFF OPEN on this
+listed miss alone.
 
 Two layouts met 6.250 ns in sign-off's slack check but missed a target of the base: speed-1 alone, whose base
 was 0.002 ns short of 6.510 ns on one crossbar path, and island-3, whose SRAM clocks ran 1.41 to 1.49 ns ahead
 of the register tree. Neither was taken. What limits island-4 is the loop's data path, which the base leaves at
 about 5.40 ns of cells as it repairs to 6.510 ns, and the ECO's moves, which took it to 5.23 ns and skewed the
 loop's clock by another 0.04 ns; the ECO may only size, buffer and move.
+
+The cell breakdown of island-4 (``make cell-breakdown``) counts 6,075 hold cells on shift paths, against 2,483 on
+release 1.2's base: the chains are stitched by location and cross between the island's subtree and the slices'
+(review finding I3). Hold cells in all are 8,472 (669 at the SRAM inputs, 1,728 on functional paths).
 
 Not tried: the scan chains stitched per subtree (finding I3), the island's groups set by placement rather than
 by module (I8), and a balance of the island at both corners (I4).
