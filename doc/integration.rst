@@ -203,7 +203,7 @@ Clock latency in the timing models
 The models carry the insertion delay of each clock as its minimum and maximum clock tree path. For ``core_clk`` the
 earliest sink is an SRAM clock pin, which the tree clocks about 1 ns ahead of the registers, and the latest is a
 register. The table gives the insertion delay that ``make views`` measured on the base revision's routed database,
-the layout of run whole-3, on each corner's own extraction. The clock edge at the pin is ideal, and each arrival is
+the layout of run island-4 (which run whole-7 rebuilt byte for byte, with the same figures in its views), on each corner's own extraction. The clock edge at the pin is ideal, and each arrival is
 taken midway between early and late. A slower edge adds to every figure as the models' tables give it, for example
 about 0.07 ns at a transition of 0.17 ns at the slow corner. The port budgets count from the mean arrival at the
 registers.
@@ -218,20 +218,20 @@ registers.
      - ``axi_clk`` registers, min / mean / max (ns)
      - ``core_clk`` clock tree path in the model, min / max (ns)
    * - slow
-     - 1.990 / 2.109 / 2.262
-     - 0.961 to 1.044
-     - 2.162 / 2.164 / 2.166
-     - 0.961 / 2.262
+     - 2.032 / 2.136 / 2.283
+     - 1.123 to 1.209
+     - 2.174 / 2.177 / 2.180
+     - 1.123 / 2.283
    * - typical
-     - 1.299 / 1.368 / 1.460
-     - 0.637 to 0.699
-     - 1.371 / 1.372 / 1.374
-     - 0.637 / 1.460
+     - 1.327 / 1.391 / 1.465
+     - 0.747 to 0.807
+     - 1.379 / 1.382 / 1.385
+     - 0.747 / 1.465
    * - fast
-     - 0.880 / 0.937 / 1.002
-     - 0.451 to 0.493
-     - 0.938 / 0.940 / 0.942
-     - 0.451 / 1.002
+     - 0.920 / 0.963 / 1.017
+     - 0.528 to 0.570
+     - 0.944 / 0.947 / 0.950
+     - 0.528 / 1.017
 
 There are 27,988 ``core_clk`` registers, 82 ``axi_clk`` registers and 32 SRAM clock pins. The ``axi_clk`` clock tree
 path in each model equals the span of its registers. ``make views`` writes these figures for each revision and
@@ -240,7 +240,7 @@ corner to ``reports/clock_latency_CORNER.txt`` in the revision's folder.
 Supply straps for the IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's static IR drop of 0.092% (1.1 mV) at 255.9 mW, in run whole-3, feeds the block only where the chip's
+Sign-off's static IR drop of 0.089% (1.06 mV) at 260.7 mW, in run whole-7, feeds the block only where the chip's
 TopMetal2 straps cross the block's TopMetal1 straps of the same net, as the section Power describes. The figure
 holds for these straps alone.
 
@@ -282,21 +282,17 @@ What differs between the revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both revisions keep the outline, the pins, the SRAM placement, the clock tree and the supply straps, so the chip's
-floorplan and supply take either of them unchanged. The ECO revision's routed database is the base's after five
-ECO rounds (run eco-11): 4,828 instances changed, 3,115 of them added buffers, with the clock tree, ports and
-SRAMs as they were. Its GDS, netlists, SPEF and timing models thus differ from the base's. Though no clock
-cell or clock wire changed, ``make views`` on the two layouts in one build folder (commit 4494ffb's scripts) read
-the ECO's ``core_clk`` insertion delay later: at the slow corner 2.028 / 2.154 / 2.322 ns at the registers
-(min / mean / max) against 1.990 / 2.109 / 2.262 ns, and 0.982 to 1.072 ns at the SRAM clock pins against
-0.961 to 1.044 ns; at the fast corner 0.896 / 0.956 / 1.023 ns against 0.880 / 0.937 / 1.002 ns. The
-``axi_clk`` figures are equal. The views' SPEF shows the likely cause: in the ECO revision the 2,682 nets
-of the ``core_clk`` tree carry 0.872 pF more at the slow corner (54.526 pF against 53.655 pF, 1.6% more),
-and their coupling part rose by 1.133 pF (21.608 pF against 20.475 pF), from the added buffers' and the
-rerouted nets' wires beside the unchanged clock wires; at the fast corner the rise is 0.685 pF. The root's
-first branch, ``clknet_1_0_0_core_clk``, gained most (0.041 pF). ``scripts/spef_net_caps.py`` compares the
-two SPEF files so; how much of the delay each net's rise gives was not timed. A top that balances its tree to the
-views must take each revision's own figures from ``reports/clock_latency_CORNER.txt``. The ECO revision is not
-signed off, since it misses 6.250 ns.
+floorplan and supply take either of them unchanged. The ECO revision's routed database is the base's after four
+ECO rounds (run eco-33, rebuilt in whole-7): 5,645 instances changed, 4,482 of them added buffers, with the
+clock tree, ports and SRAMs as they were. Its GDS, netlists, SPEF and timing models thus differ from the base's.
+Though no clock cell or clock wire changed, ``make views`` on the two layouts in one build folder read the ECO's
+``core_clk`` insertion delay later: at the slow corner 2.050 / 2.168 / 2.351 ns at the registers (min / mean /
+max) against 2.032 / 2.136 / 2.283 ns, and 1.144 to 1.263 ns at the SRAM clock pins against 1.123 to 1.209 ns; at
+the fast corner 0.928 / 0.976 / 1.040 ns against 0.920 / 0.963 / 1.017 ns. The ``axi_clk`` figures are equal.
+On release 1.2's layouts (eco-11) ``scripts/spef_net_caps.py`` traced the same kind of shift to the coupling of
+the added buffers' and rerouted nets' wires beside the unchanged clock wires; that compare was not repeated on
+these layouts. A top that balances its tree to the views must take each revision's own figures from
+``reports/clock_latency_CORNER.txt``. The ECO revision is not signed off, since it misses 6.250 ns.
 
 .. list-table::
    :header-rows: 1
@@ -309,17 +305,17 @@ signed off, since it misses 6.250 ns.
      - 6.510 ns
      - 6.250 ns
    * - Sign-off setup slack at slow, functional mode
-     - +0.152 ns (whole-3, whole-4)
-     - -0.094 ns (eco-12, whole-4)
+     - +0.0747 ns (island-4, whole-7)
+     - -0.0414 ns (eco-33, whole-7 ECO)
    * - Sign-off recovery slack at slow, functional mode
-     - +0.229 ns (whole-3)
-     - met (eco-12)
+     - +0.854 ns (whole-7)
+     - +0.588 ns (whole-7 ECO)
    * - Sign-off hold slack at fast
-     - +0.098 ns (whole-3)
-     - +0.0995 ns, worst of slow and fast (eco-12)
+     - +0.088 ns (island-4, whole-7)
+     - +0.099 ns (eco-33, whole-7 ECO)
    * - Mean ``core_clk`` register insertion delay at slow
-     - 2.109 ns
-     - 2.154 ns
+     - 2.136 ns
+     - 2.168 ns
    * - Static IR drop
-     - 0.092% (whole-3, whole-4)
-     - 0.094% at 267.2 mW (whole-4)
+     - 0.089% (1.06 mV) at 260.7 mW (whole-7)
+     - 0.093% (1.12 mV) at 272.5 mW (whole-7 ECO)

@@ -228,6 +228,17 @@ Clocks, resets and modes
 Paths between ``core_clk`` and ``axi_clk`` are synchronous and are timed with one core period. No data crossing
 between them has a synchronizer.
 
+The ``core_clk`` register tree has two subtrees below one root buffer. The central island's registers and clock
+gates (head buffers, allocator, crossbar, cycle controller, and the output units but their link-side registers
+``link_*``, ``return_pin_*`` and ``flits_out``) hang on one subtree whose root sits near the island's centre, so
+that the allocation loop and the island's other paths share the tree down to that root. The port slices'
+registers hang on the other subtree. The nets behind the island's clock gates are built before the island's own
+net, which then balances the gated registers against the others. The two subtrees are balanced to equal mean
+arrival at the slow corner by delay cells ahead of the earlier one, before the SRAM tree is timed. The SRAMs
+have a tree of their own from the clock port, and the ``axi_clk`` tree ends with the ``core_clk`` registers. The
+structure was reviewed as cases I1 to I8 of the design review, and its runs are in the run record "The 160 MHz
+revision: synthesis for speed and a clock subtree for the island".
+
 Each reset port enters its domain through ``xbar_reset_sync``, which asserts asynchronously and releases after two
 edges of its clock. In ``shift`` the raw port reset passes through it. Each domain's logic resets from its own
 synchronized reset. A register that drives the other domain is reset synchronously, through its D input, from a
@@ -550,7 +561,8 @@ RTL freeze
 
 The RTL is frozen at commit 76eb290. Its synthesis gives 113,086 cells and 2.192 mm2 of standard cells, and
 2.600 mm2 with every flop counted at its scan size. The outline follows from that area at 56% utilization of the
-core less the SRAMs (1.540 mm2) and the keep-out (0.0625 mm2).
+core less the SRAMs (1.540 mm2) and the keep-out (0.0625 mm2). After release 1.2 the synthesis builds for speed under the same
+constraints, which gives 117,248 cells; the outline stays that of the freeze, and the floorplan starts at 56.8%.
 
 .. list-table::
    :header-rows: 1
