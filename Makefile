@@ -18,7 +18,7 @@ include eco/eco_signoff.mk
 include tools/equiv.mk
 include tools/sim.mk
 
-.PHONY: help bench mutants early docs ci signoff signoff-base tool-versions route-check route-check-fails four-state four-state-fails four-state-run
+.PHONY: help bench mutants early docs ci signoff signoff-base tool-versions route-check route-check-fails four-state four-state-fails four-state-run lef-compare lef-compare-fails
 
 help:
 	@echo "make bench      sign-off checks lock, design and bench on the RTL"
@@ -29,6 +29,7 @@ help:
 	@echo "make equiv      prove the final netlist equal to the RTL"
 	@echo "make eco        the 160 MHz timing ECO on the routed base, to GDS"
 	@echo "make views      the hand-off views of each revision from its final layout"
+	@echo "make lef-compare LEF_REFERENCE=FILE   the base abstract against a reference abstract"
 	@echo "make model      the protocol models (outside CI)"
 	@echo "make signoff    both revisions, sign-off, the project's own checks and the views (outside CI)"
 	@echo "make signoff-base, make signoff-eco   one revision of it"
@@ -57,6 +58,31 @@ route-check-fails:
 	else \
 	  echo "route-check-fails: the gate failed the bad route log as it should"; \
 	fi
+
+# Compare the abstract with a reference abstract: pins, outline and obstructions
+# LEF_REFERENCE names the reference, for example the abstract of an earlier release built in its own clone.
+LEF_REFERENCE ?=
+LEF_OTHER ?= build/views/base/carvel_xbar.lef
+lef-compare:
+	@test -n "$(LEF_REFERENCE)" || { echo "lef-compare: set LEF_REFERENCE to the reference abstract"; exit 2; }
+	python3 scripts/lef_compare.py $(LEF_REFERENCE) $(LEF_OTHER)
+
+# Show that the compare fails on a moved pin, a grown obstruction and an unparsed obstruction line
+LEF_CASE := tests/cases/lef_compare_small.lef
+lef-compare-fails:
+	@mkdir -p build/lef_compare
+	@python3 scripts/lef_compare.py $(LEF_CASE) $(LEF_CASE) > build/lef_compare/equal.log || \
+	  { cat build/lef_compare/equal.log; echo "lef-compare-fails: the compare failed two equal abstracts"; exit 1; }
+	@for case in pin_moved:1 obs_grown:1 obs_garbled:2; do \
+	  name=$${case%:*}; expected=$${case#*:}; \
+	  sed -f tests/cases/lef_compare_$$name.sed $(LEF_CASE) > build/lef_compare/$$name.lef; \
+	  if cmp -s $(LEF_CASE) build/lef_compare/$$name.lef; then echo "lef-compare-fails: $$name did not apply"; exit 1; fi; \
+	  python3 scripts/lef_compare.py $(LEF_CASE) build/lef_compare/$$name.lef > build/lef_compare/$$name.log; status=$$?; \
+	  if [ $$status -ne $$expected ]; then \
+	    cat build/lef_compare/$$name.log; echo "lef-compare-fails: $$name gave exit $$status, not $$expected"; exit 1; \
+	  fi; \
+	  echo "lef-compare-fails: $$name gave exit $$status as it should: $$(tail -1 build/lef_compare/$$name.log)"; \
+	done
 
 # Check that no control output is unknown after reset
 # The bench checks every valid, credit and ready output for unknown values once reset has acted.

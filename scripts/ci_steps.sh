@@ -21,6 +21,7 @@ steps=(
   "final"
   "route-check"
   "route-check-fails"
+  "lef-compare-fails"
   "equiv"
   "scan-check"
   "scan-check-fails"
