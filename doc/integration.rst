@@ -203,7 +203,7 @@ Clock latency in the timing models
 The models carry the insertion delay of each clock as its minimum and maximum clock tree path. For ``core_clk`` the
 earliest sink is an SRAM clock pin, which the tree clocks about 1 ns ahead of the registers, and the latest is a
 register. The table gives the insertion delay that ``make views`` measured on the base revision's routed database,
-the layout of run island-4 (which run whole-7 rebuilt byte for byte, with the same figures in its views), on each corner's own extraction. The clock edge at the pin is ideal, and each arrival is
+the layout of run island-4 (which runs whole-7 and release-4 rebuilt byte for byte, with the same figures in their views), on each corner's own extraction. The clock edge at the pin is ideal, and each arrival is
 taken midway between early and late. A slower edge adds to every figure as the models' tables give it, for example
 about 0.07 ns at a transition of 0.17 ns at the slow corner. The port budgets count from the mean arrival at the
 registers.

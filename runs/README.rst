@@ -661,6 +661,24 @@ fast corners where the run reached a clock tree. Each run with a name has a reco
      - n/a
      - 0
      - 5,645 changed instances
+   * - release-4
+     - 76eb290
+     - ``make signoff`` with --release on a fresh clone of 2d209f3: base SIGNOFF PASS, layouts and views equal whole-7's
+     - +0.0747
+     - 0
+     - +0.307, +0.088
+     - 31 tracks
+     - 0
+     - 159,072 placed cells
+   * - release-4 ECO
+     - 76eb290
+     - the same run's ECO configuration: SIGNOFF FAIL on the listed setup miss alone, own checks passed
+     - -0.041
+     - -0.099
+     - +0.332, +0.099
+     - n/a
+     - 0
+     - 5,645 changed instances
 
 Records
 -------
@@ -682,3 +700,4 @@ Records
 - ``release-3`` and ``release-3 ECO``: `Release 1.2 <release_1_2.rst>`_
 - ``util-01``, ``speed-1``, ``island-1`` to ``island-5``, ``eco-31`` to ``eco-34`` and ``whole-6``: `The 160 MHz revision: synthesis for speed and a clock subtree for the island <speed_island.rst>`_
 - ``whole-7`` and ``whole-7 ECO``: `Clean sign-off run of the flow with the island's clock subtree <signoff_whole_7.rst>`_
+- ``release-4`` and ``release-4 ECO``: `Release 1.3 <release_1_3.rst>`_
