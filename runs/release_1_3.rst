@@ -101,9 +101,9 @@ step alone, after ``make views`` had written every view of both revisions. The w
 The views
 ---------
 
-``make views`` wrote both revisions' views in the same run. Every file of them (LEF, Liberty at three corners,
-netlists with and without supplies, SDC by mode and resolved, and the clock latency reports) equals the one that
-whole-7 wrote, byte for byte (``cmp``), and the layouts that they copy are whole-7's. Each corner's timing model
+``make views`` wrote both revisions' views in the same run. Every file of them (GDS, LEF, Liberty and SPEF at
+three corners, netlists with and without supplies, SDC by mode and resolved, and the clock latency reports)
+equals the one that whole-7 wrote, byte for byte (``cmp``). Each corner's timing model
 is written in a session of its own, since with several corners loaded a fast model would take the slow corner's
 clock-to-output. In release-4's base models the clock-to-output from ``core_clk`` to a rising
 ``port00_out_flit[0]`` at the smallest load and transition is 2.734 ns at slow, 1.753 ns at typical and
