@@ -247,11 +247,11 @@ module xbar_input_head
     for (int vc = 0; vc < VC_COUNT; vc++) begin
       for (int other = 0; other < VC_COUNT; other++) begin
         if (other == vc) begin
-          ahead[other][vc] = 1'b0;
+          ahead[vc][other] = 1'b0;
         end else if (vc_priority[vc]) begin
-          ahead[other][vc] = vc_priority[other] && (other < vc);
+          ahead[vc][other] = vc_priority[other] && (other < vc);
         end else begin
-          ahead[other][vc] = vc_priority[other] || (other < vc);
+          ahead[vc][other] = vc_priority[other] || (other < vc);
         end
       end
     end
@@ -420,5 +420,8 @@ module xbar_input_head
     request_current : assert property (@(posedge clk) disable iff (!rst_n) vc_request[vc] == (head_marker[vc] ? (targets[vc] & credit_available[vc] & output_free[vc]) : ((head_valid[vc] && !held[vc] && (packet_open[vc] || !head_marker_kind[vc])) ? (head_port_select[vc] & credit_available[vc] & (output_free[vc] | {PORT_COUNT{packet_open[vc]}})) : '0)));
     head_port_onehot : assert property (@(posedge clk) disable iff (!rst_n) !head_valid[vc] || $onehot(head_port_select[vc]));
   end
+
+  // Check the VC round robin
+  vc_round_robin : assert property (@(posedge clk) disable iff (!rst_n) pick == (((ready & vc_priority) != '0) ? ((ready & vc_priority) & ~((ready & vc_priority) - VC_COUNT'(1))) : (ready & ~(ready - VC_COUNT'(1)))));
 
 endmodule

@@ -1149,6 +1149,7 @@ package xbar_bench_pkg;
       end
       drain();
       check_counters();
+      check_vc_turns();
 
       // Let the design cycle counter pass 2^15 with every mask 0, reading it on the way
       note("design cycle counter running free past 32768");
@@ -1157,6 +1158,49 @@ package xbar_bench_pkg;
         wait_until_cycle((cycle + FREE_RUN_READ_CYCLES < free_run_end) ? cycle + FREE_RUN_READ_CYCLES : free_run_end);
         check_running_cycle_counter();
       end
+    endtask
+
+    // Two inputs keep VC 0 and VC 1 busy with one-flit packets to output 0, which has credits to spare
+    // The output alternates between the inputs, and each input takes its ready VCs in turn, so every one of
+    // the four input VCs gets about a quarter of the output.
+    task check_vc_turns();
+      longint start_sent [2][2];
+      longint sent;
+      note("inputs 0 and 1 on VC 0 and VC 1 into output 0");
+      for (int port = 0; port < PORT_COUNT; port++) begin
+        feed_vcs[port] = 4'b0000;
+        sender[port].idle_percent = 0;
+        sender[port].random_vc = 0;
+        receiver[port].return_delay_max = 0;
+        receiver[port].stall = '0;
+      end
+
+      // Give output 0 the full 64 credits on both VCs
+      for (int vc = 0; vc < 2; vc++)
+        receiver[0].pending[vc] = receiver[0].pending[vc] + VC_DEPTH - receiver[0].handout[vc];
+      feed_random_target = 0;
+      feed_max_length = 0;
+      for (int source = 0; source < 2; source++) begin
+        feed_target[source] = 0;
+        feed_vcs[source] = 4'b0011;
+      end
+      feed_enable = 1;
+      wait_cycles(200);
+      for (int source = 0; source < 2; source++) begin
+        for (int vc = 0; vc < 2; vc++)
+          start_sent[source][vc] = sender[source].flits_sent[vc];
+      end
+      wait_cycles(2000);
+      for (int source = 0; source < 2; source++) begin
+        for (int vc = 0; vc < 2; vc++) begin
+          sent = sender[source].flits_sent[vc] - start_sent[source][vc];
+          note($sformatf("input %0d VC %0d: %0d flits in 2000 cycles", source, vc, sent));
+          if (sent < 250)
+            fail($sformatf("input %0d VC %0d got %0d flits through output 0 in 2000 cycles, while both inputs kept both VCs ready",
+                           source, vc, sent));
+        end
+      end
+      drain();
     endtask
 
     // Dropped packets behind a backlog, then markers that must still end the cycle
