@@ -18,7 +18,7 @@ include eco/eco_signoff.mk
 include tools/equiv.mk
 include tools/sim.mk
 
-.PHONY: help bench mutants early docs ci signoff signoff-base tool-versions route-check route-check-fails four-state four-state-fails four-state-run lef-compare lef-compare-fails
+.PHONY: help bench mutants early docs ci signoff signoff-base tool-versions route-check route-check-fails four-state four-state-fails four-state-run lef-compare lef-compare-fails crossing-fanin crossing-fanin-fails
 
 help:
 	@echo "make bench      sign-off checks lock, design and bench on the RTL"
@@ -100,6 +100,26 @@ four-state-fails:
 	  echo "four-state-fails: the check failed the unreset valid flop as it should"; \
 	fi
 
+# Check the inputs of the registers that drive the other clock domain in the synthesized netlist
+# Neither such a register nor any register that feeds it may take its input from a register that its own
+# domain's reset clears at once.
+CROSSING_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+crossing-fanin: $(SYNTH_BUILD)/carvel_xbar.v
+	python3 scripts/crossing_fanin.py $< $(CROSSING_LIBERTY)
+
+# Show that the check fails on a register that takes its input from a cleared register, directly and through
+# a register without reset
+crossing-fanin-fails:
+	@mkdir -p build/crossing_fanin
+	@python3 scripts/crossing_fanin.py tests/cases/crossing_fanin_bad.v $(CROSSING_LIBERTY) > build/crossing_fanin/bad.log; status=$$?; \
+	cat build/crossing_fanin/bad.log; \
+	if [ $$status -ne 1 ]; then echo "crossing-fanin-fails: the check gave exit $$status on the bad case, not 1"; exit 1; fi; \
+	for register in request_direct request_staged; do \
+	  grep -q "FAIL $$register " build/crossing_fanin/bad.log || { echo "crossing-fanin-fails: $$register was not found"; exit 1; }; \
+	done; \
+	echo "crossing-fanin-fails: the check failed both bad registers as it should"
+
 four-state-run:
 	@$(call run_four_state,$(FOUR_STATE_LIST),$(FOUR_STATE_TEST),$(FOUR_STATE_LOG))
 
@@ -121,7 +141,7 @@ signoff:
 signoff-base: $(FINAL_BUILD)/carvel_xbar.gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k four-state scan-check clock-report route-check equiv cell-breakdown || status=1; \
+	$(MAKE) --no-print-directory -k four-state crossing-fanin scan-check clock-report route-check equiv cell-breakdown || status=1; \
 	exit $$status
 
 # Check that the documents parse

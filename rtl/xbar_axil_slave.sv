@@ -78,7 +78,7 @@ module xbar_axil_slave (
     .RESET_VALUE(1'b0)
   ) u_core_reset_sync (
     .clk(axi_clk),
-    .rst_n(rst_n),
+    .rst_n_sync(rst_n_sync),
     .d(core_rst_n),
     .q(core_running)
   );
@@ -98,7 +98,7 @@ module xbar_axil_slave (
 
   // End a request on its answer or on a core reset
   assign request_aborted = (state == REQUEST) & !core_running;
-  assign response_done = (s_axil_bvalid & s_axil_bready) | (s_axil_rvalid & s_axil_rready);
+  assign response_done = (state == RESPONSE) & (access_write ? s_axil_bready : s_axil_rready);
 
   // Step the transfer
   always_comb begin
@@ -139,21 +139,30 @@ module xbar_axil_slave (
   assign response_data = response_error ? 32'd0 : cfg_ack_rdata;
 
   // Hold the transfer state
-  always_ff @(posedge axi_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The state feeds the request to the core, so it resets from the synchronized copy and never changes at the
+  // assertion of the AXI reset. The ready and response outputs still go low at once.
+  always_ff @(posedge axi_clk) begin
+    if (!rst_n_sync) begin
       state <= IDLE;
       access_write <= 1'b0;
       read_turn <= 1'b0;
-      write_ready <= 1'b0;
-      read_ready <= 1'b0;
     end else begin
       state <= state_next;
-      write_ready <= accept_write;
-      read_ready <= accept_read;
       if (accept_write | accept_read) begin
         access_write <= accept_write;
         read_turn <= accept_write;
       end
+    end
+  end
+
+  // Take the handshake
+  always_ff @(posedge axi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ready <= 1'b0;
+      read_ready <= 1'b0;
+    end else begin
+      write_ready <= accept_write;
+      read_ready <= accept_read;
     end
   end
 
@@ -184,7 +193,8 @@ module xbar_axil_slave (
   assign s_axil_rresp = response_code;
 
   // Drive the request to the core domain
-  // These flops reset through D from the synchronous reset, so their paths into the core stay timed.
+  // These flops reset through D from the synchronized copy, and so does all that feeds them, so their paths
+  // into the core stay timed and a request leaves whole.
   always_ff @(posedge axi_clk) begin
     if (!rst_n_sync) begin
       cfg_req <= 1'b0;

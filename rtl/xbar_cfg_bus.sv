@@ -65,7 +65,7 @@ module xbar_cfg_bus
     .RESET_VALUE(1'b0)
   ) u_axi_reset_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n_sync(rst_n_sync),
     .d(axi_rst_n),
     .q(axi_running)
   );
@@ -97,8 +97,9 @@ module xbar_cfg_bus
   // Track the access in flight
   // An AXI reset drops it, so no answer from before that reset can reach the slave. A write that was
   // taken before the reset is seen still goes out to the units.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The registers from here to the answer reset from the synchronized copy, since they feed the answer.
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
       in_flight <= '0;
     end else if (!axi_running) begin
       in_flight <= '0;
@@ -108,8 +109,8 @@ module xbar_cfg_bus
   end
 
   // Keep the decode of the access
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
       access_fault <= 1'b0;
       identification_read <= 1'b0;
     end else if (take) begin
@@ -156,8 +157,8 @@ module xbar_cfg_bus
   end
 
   // Register the gathered data
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
       return_rdata <= 32'd0;
     end else begin
       return_rdata <= unit_rdata;
@@ -168,7 +169,8 @@ module xbar_cfg_bus
   assign answer_rdata = identification_read ? (return_rdata | IDENTIFICATION) : return_rdata;
 
   // Answer the slave
-  // These flops reset through D from the synchronous reset, so their paths into the AXI domain stay timed.
+  // These flops reset through D from the synchronized copy, and so does all that feeds them, so their paths
+  // into the AXI domain stay timed and an answer leaves whole.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       cfg_ack <= 1'b0;

@@ -61,12 +61,10 @@ module xbar_cycle_ctrl
   // Answer register reads
   assign read_value = (config_valid && !config_write && (config_addr == CYCLE_COUNTER_OFFSET)) ? design_cycle : '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_rdata <= '0;
-    end else begin
-      cfg_rdata <= read_value;
-    end
+  // This register has no reset. It feeds the answer to the AXI slave, which must not take a value that the
+  // core reset clears at once, and it holds a known value from the first edge in reset.
+  always_ff @(posedge clk) begin
+    cfg_rdata <= read_value;
   end
 
 endmodule

@@ -269,12 +269,10 @@ module xbar_output_unit
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_rdata <= '0;
-    end else begin
-      cfg_rdata <= read_value;
-    end
+  // This register has no reset. It feeds the answer to the AXI slave, which must not take a value that the
+  // core reset clears at once, and it holds a known value from the first edge in reset.
+  always_ff @(posedge clk) begin
+    cfg_rdata <= read_value;
   end
 
   // Check counters against overflow

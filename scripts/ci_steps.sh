@@ -14,6 +14,8 @@ steps=(
   "mutants"
   "four-state"
   "four-state-fails"
+  "crossing-fanin"
+  "crossing-fanin-fails"
   "place"
   "check-floorplan"
   "check-floorplan-fails"

@@ -60,21 +60,21 @@ scheme = "synchroniser"
 from = ["core_rst_n"]
 to = ["u_axil_slave.u_core_reset_sync.first_stage"]
 modes = ["func"]
-reason = "the AXI slave follows the core reset through a two-flop synchronizer on axi_clk"
+reason = "the AXI slave follows the core reset through a two-flop synchronizer on axi_clk, whose flops have no reset"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["axi_rst_n"]
 to = ["u_cfg_bus.u_axi_reset_sync.first_stage"]
 modes = ["func"]
-reason = "the configuration bus follows the AXI reset through a two-flop synchronizer on core_clk"
+reason = "the configuration bus follows the AXI reset through a two-flop synchronizer on core_clk, whose flops have no reset"
 
 # Reset pins
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
-reason = "each reset asserts at once and is released through its domain's two-flop reset synchronizer"
+reason = "each reset asserts at once and is released through its domain's two-flop reset synchronizer. A register that drives the other domain resets through its D input from a copy that is synchronized in assertion too, and neither it nor any register that feeds it takes its input from a register that the reset clears at once, so each path between the domains stays timed in reset"
 
 # Resets in shift mode
 [[crossing]]
