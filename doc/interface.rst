@@ -190,6 +190,8 @@ The switch's input hands out 64 credits per VC after reset. It returns one credi
 that flit leaves the head buffer or is dropped. A flit leaves the head buffer when it is granted, and a marker
 leaves it when its last target takes it or, with no target, when it is released.
 Credits waiting to be sent are counted per VC. While any credit is waiting, the input sends one in every cycle.
+The credit of a forwarded flit, or of a marker at its last copy, is sampled by the upstream one cycle after the
+downstream samples that flit at the earliest, and then at once unless another credit is waiting.
 The order in which it sends waiting credits of different VCs is free. When the switch holds no flit of a port, the
 upstream of that port holds 64 credits per VC again.
 
@@ -458,18 +460,19 @@ While the core is in reset, its link outputs are idle as the section Credit hand
 link partners are in reset with it. After release, traffic restarts only through the credit handout.
 
 The AXI slave sees the core reset through a two-stage synchronizer on ``axi_clk``. Its view goes low after the
-second ``axi_clk`` edge at which ``core_rst_n`` is low, and goes high again after the third edge at which
-``core_rst_n`` is high. The ready outputs are flops set one cycle ahead, so a transfer can still be accepted at the
-first three ``axi_clk`` edges at which ``core_rst_n`` is low. From the fourth such edge on, ``awready``, ``wready``
-and ``arready`` stay low until the slave sees the core out of reset. The slave does not gate its ready outputs with
-``core_rst_n`` directly, because an AXI master samples them on ``axi_clk`` and an asynchronous change would let the
-master and the slave disagree about a handshake.
+second ``axi_clk`` edge at which ``core_rst_n`` is low, and goes high again after the second edge at which
+``core_rst_n`` is high, so the earliest handshake is at the fourth such edge. The ready outputs are flops set one
+cycle ahead, so a transfer can still be accepted at the first three ``axi_clk`` edges at which ``core_rst_n`` is
+low. From the fourth such edge on, ``awready``, ``wready`` and ``arready`` stay low until the slave sees the core
+out of reset. The slave does not gate its ready outputs with ``core_rst_n`` directly, because an AXI master samples
+them on ``axi_clk`` and an asynchronous change would let the master and the slave disagree about a handshake.
 
 A transfer whose response has not been given when the slave sees the core reset is answered SLVERR, with read
-data 0. This covers every transfer accepted at those first three edges. A write that the core had already performed
-is cleared by the reset like any other register. A response that was already given stays valid until its
-handshake. A transfer that you present while the core is in reset, or in the first cycle after ``core_rst_n`` goes
-high, waits for ready and is accepted once the slave sees the core out of reset.
+data 0. This covers every transfer accepted at those first three edges. A response first given at the edge after
+which the view goes low may have either outcome. A write that the core had already performed is cleared by the
+reset like any other register. A response that was already given stays valid until its handshake. A transfer
+that you present while the core is in reset, or in the first cycle after ``core_rst_n`` goes high, waits for
+ready and is accepted once the slave sees the core out of reset.
 
 AXI reset alone
 ~~~~~~~~~~~~~~~
@@ -521,8 +524,9 @@ Requests that meet
    * - a marker with no target released at the edge of an advance
      - Whether its VC stays held until that advance or the next is free.
    * - several inputs requesting one output VC
-     - The output grants one per cycle by round-robin, and an input that keeps requesting is granted within 16
-       grants of that output.
+     - The output grants one per cycle by round-robin, and an input that requests in every cycle is granted
+       within 16 grants of that output. A head that waits for an output VC that another input owns, or that has
+       no credit, does not request, and how long it waits is free.
    * - handout credits and returned credits of one input
      - They share the one credit wire, one credit per cycle, and the order between VCs is free.
    * - a transfer in flight and a core reset
