@@ -410,8 +410,8 @@ The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 strap
 keep-out and cross the SRAMs' Metal4 supply pins, which connect to them. The TopMetal1 straps may cross the
 keep-out. TopMetal2 belongs to the chip, which feeds VDD and VSS from its TopMetal2 straps at a 200 um pitch. The
 block's supply sources for sign-off are therefore the crossings of those straps with the block's TopMetal1 straps,
-not whole straps. Static IR drop is held to 3% of the supply on each rail. The share between the block and the
-chip is given in the Carvel-XBAR integration notes, section Power.
+not whole straps. The block's static IR drop is held to 2% of the supply on each rail. That is its share of the
+chip's 3%, since the drops of the two levels add, as the Carvel-XBAR integration notes state in section Power.
 
 Budgets
 -------
@@ -492,7 +492,7 @@ Area and cells
    * - scan and clock tree
      - 15 to 20% added to the area after synthesis
    * - IR drop
-     - 3% of the supply on each rail, static, shared as the integration notes state
+     - 2% of the supply on each rail, static
 
 At 16 route table entries the route tables shrink to 1,280 flops, and the estimate drops by about a third.
 

@@ -6,8 +6,9 @@ kit = "ihp-sg13g2"
 # Ceiling at twice the planned 110,000 cells
 cells = 220000
 
+# Static IR drop of the block, its 2% share of the chip's 3% per rail, since the drops of the levels add
 [limits]
-ir_drop_pct = 3.0
+ir_drop_pct = 2.0
 
 [routing]
 top_layer = "Metal5"
