@@ -109,11 +109,15 @@ gets the same review.
        condition hangs
    * - S2
      - A register that drives the other clock domain changed at its asynchronous reset assertion, at any time in
-       the other domain's cycle, which left an untimed crossing.
+       the other domain's cycle, which left an untimed crossing. With that mended, a reset asserted just before
+       an edge still changed the D inputs of the request and answer registers, since the state that feeds them
+       cleared at once, so a mix of old and new bits could cross.
      - serious
      - Such registers reset synchronously from a copy of their own reset that is synchronized in assertion and
-       release, so each crossing path is timed.
-     - ``test=reset_crossing``, sign-off clock-domain crossing check
+       release, so each crossing path is timed. Neither they nor any register that feeds them takes its input
+       from a register that the reset clears at once.
+     - ``test=reset_crossing``, sign-off clock-domain crossing check, ``make crossing-fanin`` on the
+       synthesized netlist
    * - S3
      - Two ends of a link released in different cycles lost credits that one end handed out while the other was
        still in reset.

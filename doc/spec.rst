@@ -243,8 +243,13 @@ Each reset port enters its domain through ``xbar_reset_sync``, which asserts asy
 edges of its clock. In ``shift`` the raw port reset passes through it. Each domain's logic resets from its own
 synchronized reset. A register that drives the other domain is reset synchronously, through its D input, from a
 copy of its own domain's reset that is synchronized in assertion and in release. Its output then changes only at
-its own clock edges, so each path between the domains stays a timed synchronous path, in reset too. Each domain
-learns whether the other is in reset through an ``xbar_sync`` of the other reset port. The AXI slave uses this to
+its own clock edges, so each path between the domains stays a timed synchronous path, in reset too. Neither such a
+register nor any register that feeds it takes its input from a register that its domain's reset clears at once.
+The AXI slave's transfer state and the configuration bus's access tracking and return register therefore reset
+from the same copy, and the units' read registers have no reset. A register that samples cleared state at the
+assertion edge reaches the crossing register only after the synchronized copy has cleared it, so a request or an
+answer crosses whole or not at all. Each domain learns whether the other is in reset through an ``xbar_sync`` of
+the other reset port, whose flops have no reset and whose output the synchronized copy holds low. The AXI slave uses this to
 refuse transfers while the core is in reset, and the configuration bus uses it to ignore requests while the AXI
 slave is in reset. The reset behaviour at the ports and the minimum reset lengths are given in the Carvel-XBAR
 interface document, section Resets.
