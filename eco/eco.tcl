@@ -571,6 +571,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set changes [report_round $round [expr {[clock seconds] - $round_start}] $drc_count]
   set recovery [recovery_slack]
   report_line "eco round $round: recovery WNS $recovery ns at slow"
+  report_failing_ends max slow
+  report_worst_paths slow 10
   set wns [worst_slack max slow]
 
   # Keep the round or take it back
@@ -636,8 +638,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set kept_tns $tns
   set kept_recovery $recovery
   report_line "eco round $round: kept"
-  report_failing_ends max slow
-  report_worst_paths slow 10
   if {$round_engine ne "recovery" && $gain < $least_gain && $tns_cut < $least_tns_share} {
     report_line "eco: round $round gained [format %.3f $gain] ns and cut the TNS by [format %.1f [expr {100 * $tns_cut}]]%, under the least gain of $least_gain ns and [format %.0f [expr {100 * $least_tns_share}]]%"
     if {![next_engine]} {
