@@ -213,7 +213,8 @@ Clock latency in the timing models
 The models carry the insertion delay of each clock as its minimum and maximum clock tree path. For ``core_clk`` the
 earliest sink is an SRAM clock pin, which the tree clocks about 1 ns ahead of the registers, and the latest is a
 register. The table gives the insertion delay that ``make views`` measured on the base revision's routed database,
-the layout of run corr-2 (which run whole-8 rebuilt byte for byte, with the same figures in its views), on each corner's own extraction. The clock edge at the pin is ideal, and each arrival is
+the layout of run mend-1 (which run whole-9 rebuilt byte for byte, and whole-10 with the same figures in its
+views), on each corner's own extraction. The clock edge at the pin is ideal, and each arrival is
 taken midway between early and late. A slower edge adds to every figure as the models' tables give it, for example
 about 0.07 ns at a transition of 0.17 ns at the slow corner. The port budgets count from the mean arrival at the
 registers.
@@ -228,20 +229,20 @@ registers.
      - ``axi_clk`` registers, min / mean / max (ns)
      - ``core_clk`` clock tree path in the model, min / max (ns)
    * - slow
-     - 2.039 / 2.146 / 2.295
-     - 1.129 to 1.224
-     - 2.174 / 2.177 / 2.180
-     - 1.129 / 2.295
+     - 1.966 / 2.162 / 2.366
+     - 1.278 to 1.339
+     - 2.272 / 2.275 / 2.277
+     - 1.278 / 2.366
    * - typical
-     - 1.333 / 1.397 / 1.474
-     - 0.752 to 0.817
-     - 1.379 / 1.382 / 1.385
-     - 0.752 / 1.474
+     - 1.308 / 1.415 / 1.547
+     - 0.842 to 0.881
+     - 1.438 / 1.441 / 1.443
+     - 0.842 / 1.547
    * - fast
-     - 0.924 / 0.967 / 1.021
-     - 0.531 to 0.576
-     - 0.944 / 0.948 / 0.950
-     - 0.531 / 1.021
+     - 0.910 / 0.986 / 1.078
+     - 0.584 to 0.614
+     - 0.983 / 0.986 / 0.988
+     - 0.584 / 1.078
 
 There are 27,988 ``core_clk`` registers, 82 ``axi_clk`` registers and 32 SRAM clock pins. The ``axi_clk`` clock tree
 path in each model equals the span of its registers. ``make views`` writes these figures for each revision and
@@ -250,7 +251,8 @@ corner to ``reports/clock_latency_CORNER.txt`` in the revision's folder.
 Supply straps for the IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's static IR drop of 0.089% (1.06 mV) at 260.7 mW, in run whole-8, feeds the block only where the chip's
+Sign-off's static IR drop of 0.177% (2.12 mV) on VSS and 0.083% on VDD at 263.5 mW, in run whole-10, feeds the
+block only where the chip's
 TopMetal2 straps cross the block's TopMetal1 straps of the same net, as the section Power describes. The figure
 holds for these straps alone.
 
@@ -292,17 +294,12 @@ What differs between the revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both revisions keep the outline, the pins, the SRAM placement, the clock tree and the supply straps, so the chip's
-floorplan and supply take either of them unchanged, and one cover abstract serves both. The ECO revision's
-routed database is the base's after four ECO rounds (run eco-36, rebuilt in whole-8): 6,786 instances changed,
-5,413 of them added buffers, with the clock tree, ports and SRAMs as they were. Its GDS, netlists, SPEF and timing models thus differ from the base's.
-Though no clock cell or clock wire changed, ``make views`` on the two layouts in one build folder read the ECO's
-``core_clk`` insertion delay later: at the slow corner 2.061 / 2.182 / 2.346 ns at the registers (min / mean /
-max) against 2.039 / 2.146 / 2.295 ns, and 1.156 to 1.264 ns at the SRAM clock pins against 1.129 to 1.224 ns; at
-the fast corner 0.934 / 0.983 / 1.044 ns against 0.924 / 0.967 / 1.021 ns (whole-8). The ``axi_clk`` figures are equal.
-On release 1.2's layouts (eco-11) ``scripts/spef_net_caps.py`` traced the same kind of shift to the coupling of
-the added buffers' and rerouted nets' wires beside the unchanged clock wires; that compare was not repeated on
-these layouts. A top that balances its tree to the views must take each revision's own figures from
-``reports/clock_latency_CORNER.txt``. The ECO revision is not signed off, since it misses 6.250 ns.
+floorplan and supply take either of them unchanged, and one cover abstract serves both. No ECO round was kept on
+the current base (run eco-37), so the ECO revision's routed database, GDS, netlists and SPEF are the base's, and
+its views differ from the base's only in the 160 MHz constraints and the timing models made from them. Its clock
+insertion delays equal the base's (whole-10). A top that balances its tree to the views must take each revision's
+own figures from ``reports/clock_latency_CORNER.txt``. The ECO revision is not signed off,
+since it misses 6.250 ns and reset recovery at that period.
 
 .. list-table::
    :header-rows: 1
@@ -315,17 +312,17 @@ these layouts. A top that balances its tree to the views must take each revision
      - 6.510 ns
      - 6.250 ns
    * - Sign-off setup slack at slow, functional mode
-     - +0.0568 ns (corr-2, whole-8)
-     - -0.0166 ns (eco-36, whole-8 ECO)
+     - +0.0727 ns (mend-1, whole-10)
+     - -0.1873 ns (eco-37, whole-10 ECO)
    * - Sign-off recovery slack at slow, functional mode
-     - +0.838 ns (whole-8)
-     - +0.592 ns (whole-8 ECO)
+     - +0.165 ns (mend-1, whole-10)
+     - -0.095 ns (eco-37, whole-10 ECO)
    * - Sign-off hold slack at fast
-     - +0.088 ns (corr-2, whole-8)
-     - +0.099 ns (eco-36, whole-8 ECO)
+     - +0.061 ns (mend-1, whole-10)
+     - +0.061 ns (eco-37, whole-10 ECO)
    * - Mean ``core_clk`` register insertion delay at slow
-     - 2.146 ns
-     - 2.182 ns
+     - 2.162 ns (whole-10 views)
+     - 2.162 ns (whole-10 views)
    * - Static IR drop
-     - 0.089% (1.06 mV) at 260.7 mW (whole-8)
-     - 0.093% (1.12 mV) at 272.8 mW (whole-8 ECO)
+     - 0.177% (2.12 mV) at 263.5 mW (whole-10)
+     - 0.184% (2.21 mV) at 274.4 mW (whole-10 ECO)

@@ -564,10 +564,11 @@ Registering the allocation and marker-completion state later added 2,064 flops, 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 76eb290. Its synthesis gives 113,086 cells and 2.192 mm2 of standard cells, and
-2.600 mm2 with every flop counted at its scan size. The outline follows from that area at 56% utilization of the
-core less the SRAMs (1.540 mm2) and the keep-out (0.0625 mm2). After release 1.2 the synthesis builds for speed under the same
-constraints, which gives 117,248 cells; the outline stays that of the freeze, and the floorplan starts at 56.8%.
+The RTL is frozen at commit 43ce3e2. The outline was set at the first freeze (commit 76eb290), whose synthesis
+gave 113,086 cells and 2.192 mm2 of standard cells, and 2.600 mm2 with every flop counted at its scan size. It
+follows from that area at 56% utilization of the core less the SRAMs (1.540 mm2) and the keep-out (0.0625 mm2).
+The synthesis now builds for speed under the same constraints, which gives 116,900 cells at the current freeze.
+The outline stays that of the first freeze.
 
 .. list-table::
    :header-rows: 1
@@ -580,9 +581,9 @@ constraints, which gives 117,248 cells; the outline stays that of the freeze, an
    * - die
      - 2507.04 x 2509.92 um, 6.292 mm2, within the 7 mm2 limit
    * - island utilization after routing
-     - 56.7%, from the clock report on run flow-09
+     - 57.0%, from the clock report on run mend-1
    * - core utilization after routing
-     - 67.9% with clock tree, repair and scan buffers, from the same report
+     - 68.7% with clock tree, repair and scan buffers, from the same report
 
 Risks
 -----

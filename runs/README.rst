@@ -744,6 +744,78 @@ fast corners where the run reached a clock tree. Each run with a name has a reco
      - n/a
      - 0
      - 6,786 changed instances
+   * - rtl-03
+     - 43ce3e2
+     - bench 16 of 16 with the interleave run, four-state, mutants and coverage, crossing fan-in check on the RTL and on 38d0360
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - mend-1
+     - 43ce3e2
+     - routed from the mended RTL; sign-off's slack check on the base
+     - +0.0727
+     - 0
+     - +0.129, +0.061
+     - 17 tracks
+     - 0
+     - 159,560 placed cells
+   * - eco-37
+     - 43ce3e2
+     - ECO on mend-1: no round kept; sign-off's slack check of the ECO layout, which is the base's
+     - -0.1873
+     - -34.24
+     - +0.129, +0.061
+     - n/a
+     - 0
+     - 0 changed instances
+   * - eco-38 to eco-45
+     - 43ce3e2
+     - the ECO on mend-1 with one change each, outside make; the best kept -0.223 on the flow's wires (eco-45)
+     - -0.223
+     - -67.5
+     - n/a
+     - n/a
+     - 0
+     - at most 3,340 changed instances
+   * - whole-9
+     - 43ce3e2
+     - ``make signoff`` with --record on a fresh clone of d15a3e8: base SIGNOFF PASS, layouts equal mend-1's; its records were lost with the machine
+     - +0.0727
+     - 0
+     - +0.129, +0.061
+     - 17 tracks
+     - 0
+     - 159,560 placed cells
+   * - whole-9 ECO
+     - 43ce3e2
+     - the same run's ECO configuration: SIGNOFF FAIL on the frozen check, which stops on a layout equal to its start, on the goal that reads it and on the listed slack misses; the rerun after dc08319 was cut off with the machine
+     - -0.1873
+     - -34.24
+     - +0.129, +0.061
+     - n/a
+     - 0
+     - 0 changed instances
+   * - whole-10
+     - 43ce3e2
+     - ``make signoff`` with --record on a fresh clone of dc08319: base SIGNOFF PASS, 29 checks with the lock
+     - +0.0727
+     - 0
+     - +0.129, +0.061
+     - 17 tracks
+     - 0
+     - 159,560 placed cells
+   * - whole-10 ECO
+     - 43ce3e2
+     - the same run's ECO configuration: SIGNOFF OPEN on the listed slack misses and the two checks listed as the command's faults
+     - -0.1873
+     - -34.24
+     - +0.129, +0.061
+     - n/a
+     - 0
+     - 0 changed instances
 
 Records
 -------
@@ -767,3 +839,4 @@ Records
 - ``whole-7`` and ``whole-7 ECO``: `Clean sign-off run of the flow with the island's clock subtree <signoff_whole_7.rst>`_
 - ``release-4`` and ``release-4 ECO``: `Release 1.3 <release_1_3.rst>`_
 - ``corr-1``, ``corr-2``, ``speed-2``, ``eco-35``, ``island-6``, ``eco-36``, ``cover-1``, ``whole-8`` and ``whole-8 ECO``: `The base's wires matched to sign-off, and the 160 MHz revision on that base <extraction_160.rst>`_
+- ``rtl-03``, ``mend-1``, ``eco-37`` to ``eco-45``, ``wide-1``, ``whole-9``, ``whole-9 ECO``, ``whole-10`` and ``whole-10 ECO``: `The mended VC pick and reset crossing, with a new base and 160 MHz ECO <rtl_mend.rst>`_

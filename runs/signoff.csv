@@ -1,42 +1,41 @@
 name,figure,value
-carvel_xbar,bench_cycles,5378
+carvel_xbar,bench_cycles,5438
 carvel_xbar,bench_flits_per_port_cycle,1
 carvel_xbar,bench_head_latency_cycles,6
 carvel_xbar,bench_workload_all_vcs_end_ns,14683.3
 carvel_xbar,bench_workload_all_vcs_start_ns,9475.3
 carvel_xbar,bench_workload_one_vc_end_ns,23842.9
 carvel_xbar,bench_workload_one_vc_start_ns,18634.9
-carvel_xbar,cell_area_um2,3.18404e+06
+carvel_xbar,cell_area_um2,3.19665e+06
 carvel_xbar,core_area_um2,6.2543e+06
 carvel_xbar,die_area_um2,6.29247e+06
-carvel_xbar,excepted_endpoints,56156
+carvel_xbar,excepted_endpoints,54112
 carvel_xbar,exceptions,5
-carvel_xbar,hold_slack_ns,0.088375
+carvel_xbar,hold_slack_ns,0.060676
 carvel_xbar,max_delays_ns,23
 carvel_xbar,period_ns,6.51
-carvel_xbar,power_mw,260.684
-carvel_xbar,setup_slack_ns,0.056825
-carvel_xbar,synth_cells,117232
-carvel_xbar,timed_endpoints,200908
-carvel_xbar,wire_length_um,1.15387e+07
-carvel_xbar-eco160,bench_cycles,5378
+carvel_xbar,power_mw,263.487
+carvel_xbar,setup_slack_ns,0.072701
+carvel_xbar,synth_cells,116884
+carvel_xbar,timed_endpoints,198702
+carvel_xbar,wire_length_um,1.22703e+07
+carvel_xbar-eco160,bench_cycles,5438
 carvel_xbar-eco160,bench_flits_per_port_cycle,1
 carvel_xbar-eco160,bench_head_latency_cycles,6
 carvel_xbar-eco160,bench_workload_all_vcs_end_ns,14683.3
 carvel_xbar-eco160,bench_workload_all_vcs_start_ns,9475.3
 carvel_xbar-eco160,bench_workload_one_vc_end_ns,23842.9
 carvel_xbar-eco160,bench_workload_one_vc_start_ns,18634.9
-carvel_xbar-eco160,cell_area_um2,3.23474e+06
+carvel_xbar-eco160,cell_area_um2,3.19665e+06
 carvel_xbar-eco160,core_area_um2,6.2543e+06
 carvel_xbar-eco160,die_area_um2,6.29247e+06
-carvel_xbar-eco160,eco_cells_changed,6786
-carvel_xbar-eco160,excepted_endpoints,56156
+carvel_xbar-eco160,excepted_endpoints,54112
 carvel_xbar-eco160,exceptions,5
-carvel_xbar-eco160,hold_slack_ns,0.098907
+carvel_xbar-eco160,hold_slack_ns,0.060676
 carvel_xbar-eco160,max_delays_ns,23
 carvel_xbar-eco160,period_ns,6.25
-carvel_xbar-eco160,power_mw,272.789
-carvel_xbar-eco160,setup_slack_ns,-0.016602
-carvel_xbar-eco160,synth_cells,117232
-carvel_xbar-eco160,timed_endpoints,200908
-carvel_xbar-eco160,wire_length_um,1.16618e+07
+carvel_xbar-eco160,power_mw,274.446
+carvel_xbar-eco160,setup_slack_ns,-0.187299
+carvel_xbar-eco160,synth_cells,116884
+carvel_xbar-eco160,timed_endpoints,198702
+carvel_xbar-eco160,wire_length_um,1.22703e+07
