@@ -61,6 +61,10 @@ package xbar_bench_pkg;
     bit axi_ready_seen;
     bit axi_first_presented;
     int axi_first_ready_edge;
+    bit idle_bus_fixed;
+    logic [15:0] idle_awaddr;
+    logic [31:0] idle_wdata;
+    logic [3:0] idle_wstrb;
 
     // Traffic state
     int sequence_number [PORT_COUNT];
@@ -336,10 +340,10 @@ package xbar_bench_pkg;
       if (bus.axi_rst_n === 1'b1)
         master.post_edge();
       bus.s_axil_awvalid = master.awvalid;
-      bus.s_axil_awaddr = master.awvalid ? master.awaddr : 16'($urandom);
+      bus.s_axil_awaddr = master.awvalid ? master.awaddr : idle_bus_fixed ? idle_awaddr : 16'($urandom);
       bus.s_axil_wvalid = master.wvalid;
-      bus.s_axil_wdata = master.wvalid ? master.wdata : $urandom;
-      bus.s_axil_wstrb = master.wvalid ? master.wstrb : 4'($urandom);
+      bus.s_axil_wdata = master.wvalid ? master.wdata : idle_bus_fixed ? idle_wdata : $urandom;
+      bus.s_axil_wstrb = master.wvalid ? master.wstrb : idle_bus_fixed ? idle_wstrb : 4'($urandom);
       bus.s_axil_bready = master.bready;
       bus.s_axil_arvalid = master.arvalid;
       bus.s_axil_araddr = master.arvalid ? master.araddr : 16'($urandom);
@@ -418,6 +422,10 @@ package xbar_bench_pkg;
       axi_ready_seen = 0;
       axi_first_presented = 0;
       axi_first_ready_edge = 0;
+      idle_bus_fixed = 0;
+      idle_awaddr = '0;
+      idle_wdata = '0;
+      idle_wstrb = '0;
       feed_enable = 0;
       feed_max_length = 7;
       feed_random_target = 0;
@@ -1739,6 +1747,60 @@ package xbar_bench_pkg;
       drain();
       check_counters();
       check_masks();
+      check_reset_before_handshake();
+    endtask
+
+    // Assert the AXI reset after awready and wready rise and before the axi_clk edge that would take the write
+    // The slave is in reset from then on and its ready outputs are low at that edge, so no handshake takes place
+    // and no register may change. In reset the master drives its valids low and may drive any value on the
+    // other signals, here a full strobe and the address and data of another route entry.
+    task check_reset_before_handshake();
+      xbar_axi_transfer transfer;
+      logic [15:0] target;
+      logic [15:0] other;
+      logic [31:0] old_target;
+      logic [31:0] old_other;
+      logic [31:0] value;
+      logic [1:0] response;
+      for (int round = 0; round < 4; round++) begin
+        target = route_address(round, 5);
+        other = route_address(round, 9);
+        read_raw(target, old_target, response);
+        read_raw(other, old_other, response);
+        note($sformatf("round %0d: AXI reset before the handshake of a write to %h", round, target));
+        transfer = make_prompt(1, target, old_target ^ 32'h0000_001F);
+        axi_start(transfer);
+
+        // Find the axi_clk edge that raises the ready outputs
+        do begin
+          @(posedge bus.core_clk);
+          #(period_ns / 8.0);
+        end while (!(bus.axi_clk === 1'b1 && bus.s_axil_awready === 1'b1 && bus.s_axil_wready === 1'b1));
+
+        // Reset a quarter cycle after the next core edge, half an AXI cycle before the handshake edge
+        idle_awaddr = other;
+        idle_wdata = old_other ^ 32'h0000_001F;
+        idle_wstrb = 4'hF;
+        idle_bus_fixed = 1;
+        @(posedge bus.core_clk);
+        axi_reset_request = 1;
+        axi_release_at = cycle + 1 + 2 * AXI_RESET_MIN_CYCLES;
+        wait_until_cycle(axi_release_at);
+        @(posedge bus.core_clk);
+        idle_bus_fixed = 0;
+        if (!transfer.aborted)
+          fail($sformatf("write of %h was accepted across an AXI reset asserted before its handshake edge", target));
+
+        // Neither entry may have changed
+        read_raw(other, value, response);
+        if (response !== RESPONSE_OKAY || value !== old_other)
+          fail($sformatf("route entry %h reads %h after an AXI reset asserted before the handshake of a write to %h, expected %h",
+                         other, value, target, old_other));
+        read_raw(target, value, response);
+        if (response !== RESPONSE_OKAY || value !== old_target)
+          fail($sformatf("route entry %h reads %h after an AXI reset cut its write before the handshake, expected %h",
+                         target, value, old_target));
+      end
     endtask
 
     // Resets at their minimum length, alone and together, from random activity
