@@ -18,7 +18,7 @@ include eco/eco_signoff.mk
 include tools/equiv.mk
 include tools/sim.mk
 
-.PHONY: help bench mutants early docs ci signoff signoff-base tool-versions route-check route-check-fails four-state four-state-fails four-state-run lef-compare lef-compare-fails crossing-fanin crossing-fanin-fails
+.PHONY: help bench mutants early docs ci signoff signoff-base tool-versions route-check route-check-fails four-state four-state-fails four-state-run lef-compare lef-compare-fails crossing-fanin crossing-fanin-fails cfg-reset-cut cfg-reset-cut-fails
 
 help:
 	@echo "make bench      sign-off checks lock, design and bench on the RTL"
@@ -30,6 +30,7 @@ help:
 	@echo "make eco        the 160 MHz timing ECO on the routed base, to GDS"
 	@echo "make views      the hand-off views of each revision from its final layout"
 	@echo "make lef-compare LEF_REFERENCE=FILE   the base abstract against a reference abstract"
+	@echo "make cfg-reset-cut   the configuration bus bench of a request cut by an AXI reset"
 	@echo "make model      the protocol models (outside CI)"
 	@echo "make signoff    both revisions, sign-off, the project's own checks and the views (outside CI)"
 	@echo "make signoff-base, make signoff-eco   one revision of it"
@@ -119,6 +120,49 @@ crossing-fanin-fails:
 	  grep -q "FAIL $$register " build/crossing_fanin/bad.log || { echo "crossing-fanin-fails: $$register was not found"; exit 1; }; \
 	done; \
 	echo "crossing-fanin-fails: the check failed both bad registers as it should"
+
+# Check that the configuration bus never takes a request that an AXI reset cut at its handshake edge
+# The reset port falls just after that edge, as a reset inside the edge's setup window that was sampled high
+# would. The bench first shows a write taken with no reset, so a bus that takes nothing cannot pass.
+CFG_RESET_CUT_BUILD := build/cfg_reset_cut
+CFG_RESET_CUT_SOURCES := xbar_pkg.sv xbar_sync.sv xbar_cfg_bus.sv
+
+# Run the bench on the sources in one folder and pass only on a clean PASS line
+# $(1) RTL folder, $(2) run name
+cfg_reset_cut_run = \
+  mkdir -p $(CFG_RESET_CUT_BUILD) && \
+  printf '%s\n' $(addprefix $(1)/,$(CFG_RESET_CUT_SOURCES)) tests/cases/cfg_reset_cut_tb.sv \
+    > $(CFG_RESET_CUT_BUILD)/$(2).f && \
+  echo "cfg-reset-cut: running the bench on $(1)" && \
+  { $(call run_unit_bench,$(CFG_RESET_CUT_BUILD)/$(2).f,cfg_reset_cut_tb,$(CFG_RESET_CUT_BUILD)/$(2).log); status=$$?; \
+    tail -8 $(CFG_RESET_CUT_BUILD)/$(2).log; \
+    if [ $$status -ne 0 ]; then \
+      echo "cfg-reset-cut: the simulator gave exit $$status on $(1)"; false; \
+    elif ! grep -q "^CFG RESET CUT PASS" $(CFG_RESET_CUT_BUILD)/$(2).log; then \
+      echo "cfg-reset-cut: no PASS line for $(1)"; false; \
+    elif grep -q -i -E "fail|error" $(CFG_RESET_CUT_BUILD)/$(2).log; then \
+      echo "cfg-reset-cut: the log for $(1) reports a failure or an error"; false; \
+    fi; }
+
+cfg-reset-cut:
+	@$(call cfg_reset_cut_run,rtl,rtl)
+	@echo "cfg-reset-cut: the bus took the plain write and ignored every cut request"
+
+# Show that the bench fails on a bus that takes a request at the first core edge that sees it
+# Its log must also show the plain write taken and a cut request broadcast, so a bench that cannot run
+# does not count.
+cfg-reset-cut-fails:
+	@rm -rf $(CFG_RESET_CUT_BUILD)/bad_rtl && mkdir -p $(CFG_RESET_CUT_BUILD)/bad_rtl && cp rtl/*.sv $(CFG_RESET_CUT_BUILD)/bad_rtl/
+	@sed -i -f tests/cases/cfg_reset_cut_bad.sed $(CFG_RESET_CUT_BUILD)/bad_rtl/xbar_cfg_bus.sv
+	@! cmp -s rtl/xbar_cfg_bus.sv $(CFG_RESET_CUT_BUILD)/bad_rtl/xbar_cfg_bus.sv || { echo "cfg-reset-cut-fails: the edit did not apply"; exit 1; }
+	@if $(call cfg_reset_cut_run,$(CFG_RESET_CUT_BUILD)/bad_rtl,bad); then \
+	  echo "cfg-reset-cut-fails: the bench passed a bus that takes a request at its first edge"; exit 1; \
+	fi
+	@grep -q "^cfg_reset_cut: control case: write of .* taken" $(CFG_RESET_CUT_BUILD)/bad.log || \
+	  { echo "cfg-reset-cut-fails: the bad run did not get through the control case"; exit 1; }
+	@grep -q "^CFG RESET CUT FAIL: cut case .*: cfg_valid rose" $(CFG_RESET_CUT_BUILD)/bad.log || \
+	  { echo "cfg-reset-cut-fails: the bad run did not fail on a cut request"; exit 1; }
+	@echo "cfg-reset-cut-fails: the bench failed the bus that takes a request at its first edge as it should"
 
 four-state-run:
 	@$(call run_four_state,$(FOUR_STATE_LIST),$(FOUR_STATE_TEST),$(FOUR_STATE_LOG))

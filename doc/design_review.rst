@@ -111,13 +111,17 @@ gets the same review.
      - A register that drives the other clock domain changed at its asynchronous reset assertion, at any time in
        the other domain's cycle, which left an untimed crossing. With that mended, a reset asserted just before
        an edge still changed the D inputs of the request and answer registers, since the state that feeds them
-       cleared at once, so a mix of old and new bits could cross.
+       cleared at once, so a mix of old and new bits could cross. The master's signals change at once in an AXI
+       reset too: a reset just before a write's handshake edge let the slave form a request that no handshake
+       had accepted, from the address and data driven in reset, and the configuration bus took it.
      - serious
      - Such registers reset synchronously from a copy of their own reset that is synchronized in assertion and
        release, so each crossing path is timed. Neither they nor any register that feeds them takes its input
-       from a register that the reset clears at once.
-     - ``test=reset_crossing``, sign-off clock-domain crossing check, ``make crossing-fanin`` on the
-       synthesized netlist
+       from a register that the reset clears at once. The slave forms a request only if the valids are still
+       high at the handshake edge, and the bus takes a request only once its view of the AXI reset has sampled
+       the port at a core edge after the one that formed it.
+     - ``test=reset_crossing``, ``test=reset_axi``, sign-off clock-domain crossing check, ``make
+       crossing-fanin`` on the synthesized netlist, ``make cfg-reset-cut``
    * - S3
      - Two ends of a link released in different cycles lost credits that one end handed out while the other was
        still in reset.

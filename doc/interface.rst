@@ -481,7 +481,8 @@ While the slave is in reset, ``awready``, ``wready``, ``arready``, ``bvalid`` an
 keeps running. Traffic, route tables, masks, counters and the design cycle are not affected.
 
 A transfer in flight when ``axi_rst_n`` goes low gets no response. A write in flight is either performed as a whole
-or not at all, and which one happens is free. The core ignores new requests while it sees the AXI slave in reset,
+or not at all, and which one happens is free. A write whose handshake had not taken place when ``axi_rst_n`` went
+low is not performed, whatever the master drives in reset. The core ignores new requests while it sees the AXI slave in reset,
 and the minimum length lets it finish or drop any access in flight. A transfer that you present in the first cycle
 after ``axi_rst_n`` goes high waits for ready. It is accepted once the slave is out of reset and no earlier
 handshake is left, and it gets its own response. The slave's own reset synchronizer and its view of the core reset

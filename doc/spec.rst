@@ -248,7 +248,13 @@ register nor any register that feeds it takes its input from a register that its
 The AXI slave's transfer state and the configuration bus's access tracking and return register therefore reset
 from the same copy, and the units' read registers have no reset. A register that samples cleared state at the
 assertion edge reaches the crossing register only after the synchronized copy has cleared it, so a request or an
-answer crosses whole or not at all. Each domain learns whether the other is in reset through an ``xbar_sync`` of
+answer crosses whole or not at all. The master's own signals change at once in an AXI reset too, so the slave
+passes a transfer to the core only if its valids are still high at the edge after its ready outputs rose, and
+otherwise goes back to idle, since a master in reset drives its valids low. The configuration bus takes a request
+only at the third core edge that sees it, when its view of the AXI reset holds a sample of the port taken at a
+core edge after the one at which the slave formed the request. A request that the slave formed from signals that
+an AXI reset changed inside the setup window of that edge is then seen with the slave in reset and never taken,
+and no write reaches the core whose handshake had not taken place. Each domain learns whether the other is in reset through an ``xbar_sync`` of
 the other reset port, whose flops have no reset and whose output the synchronized copy holds low. The AXI slave uses this to
 refuse transfers while the core is in reset, and the configuration bus uses it to ignore requests while the AXI
 slave is in reset. The reset behaviour at the ports and the minimum reset lengths are given in the Carvel-XBAR

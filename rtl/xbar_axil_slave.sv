@@ -55,6 +55,7 @@ module xbar_axil_slave (
   logic        accept_allowed;
   logic        accept_write;
   logic        accept_read;
+  logic        handshake_held;
   logic        strobe_fault;
   logic        handshake_fault;
   logic        request_aborted;
@@ -92,7 +93,10 @@ module xbar_axil_slave (
   assign accept_read = accept_allowed & read_pending & (!write_pending | read_turn);
 
   // Check the transfer at its handshake
-  // A partial write is answered with SLVERR here and never reaches the core.
+  // The handshake takes place only if the valids are still high at the edge after the ready outputs rose. A
+  // master in reset drives its valids low, so a transfer cut by an AXI reset goes back to IDLE and never reaches
+  // the core. A partial write is answered with SLVERR here and never reaches the core.
+  assign handshake_held = access_write ? write_pending : read_pending;
   assign strobe_fault = access_write & (s_axil_wstrb != 4'hF);
   assign handshake_fault = strobe_fault | !core_running;
 
@@ -110,7 +114,9 @@ module xbar_axil_slave (
         end
       end
       HANDSHAKE: begin
-        if (handshake_fault) begin
+        if (!handshake_held) begin
+          state_next = IDLE;
+        end else if (handshake_fault) begin
           state_next = RESPONSE;
         end else begin
           state_next = REQUEST;

@@ -34,6 +34,7 @@ module xbar_cfg_bus
   localparam logic [5:0] ROUTE_TABLE_END = ROUTE_TABLE_BLOCK + 6'(PORT_COUNT);
 
   logic                      axi_running;
+  logic [1:0]                request_age;
   logic [RETURN_LATENCY-1:0] in_flight;
   logic                      busy;
   logic                      take;
@@ -87,11 +88,25 @@ module xbar_cfg_bus
   assign write_mapped = written_mask_hit | route_hit | route_all_hit;
   assign request_fault = !aligned | (cfg_req_write ? !write_mapped : !read_mapped);
 
+  // Count the core edges that have seen the request
+  // Bit 0 is high after one edge that saw cfg_req high, bit 1 after two in a row.
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      request_age <= '0;
+    end else begin
+      request_age <= {request_age[0] & cfg_req, cfg_req};
+    end
+  end
+
   // Take a request once
-  // After a core reset the first take waits for axi_running, which starts low, so it comes five core edges
-  // after the port reset is released at the earliest. A slave that saw the core reset has dropped its request by then.
+  // A request is taken at the third core edge that sees it, so axi_running then holds a sample of the AXI reset
+  // port taken at a core edge after the one at which the slave formed the request. A request that an AXI reset
+  // cut at its handshake edge, even inside that edge's setup window, is then seen with the slave in reset and is
+  // never taken. After a core reset the first take also waits for axi_running, which starts low, so it comes five
+  // core edges after the port reset is released at the earliest. A slave that saw the core reset has dropped its
+  // request by then.
   assign busy = |in_flight;
-  assign take = cfg_req & axi_running & !busy & !cfg_ack;
+  assign take = cfg_req & request_age[1] & axi_running & !busy & !cfg_ack;
   assign return_valid = in_flight[RETURN_LATENCY-1];
 
   // Track the access in flight

@@ -16,6 +16,8 @@ steps=(
   "four-state-fails"
   "crossing-fanin"
   "crossing-fanin-fails"
+  "cfg-reset-cut"
+  "cfg-reset-cut-fails"
   "place"
   "check-floorplan"
   "check-floorplan-fails"

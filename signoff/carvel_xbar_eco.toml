@@ -102,7 +102,7 @@ reason = "the configuration bus follows the AXI reset through a two-flop synchro
 scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
-reason = "each reset asserts at once and is released through its domain's two-flop reset synchronizer. A register that drives the other domain resets through its D input from a copy that is synchronized in assertion too, and neither it nor any register that feeds it takes its input from a register that the reset clears at once, so each path between the domains stays timed in reset"
+reason = "each reset asserts at once and is released through its domain's two-flop reset synchronizer. A register that drives the other domain resets through its D input from a copy that is synchronized in assertion too, and neither it nor any register that feeds it takes its input from a register that the reset clears at once, so each path between the domains stays timed in reset. The slave forms a request only if the master's valids are still high at the handshake edge, and the configuration bus takes a request only once its view of the AXI reset has sampled the port at a core edge after the one that formed it, so a request formed from signals that the reset changed is never taken"
 
 # Resets in shift mode
 [[crossing]]
