@@ -110,27 +110,43 @@ proc reset_group {points size square span} {
 # Build the levels up to one top buffer
 # Leaf buffers drive up to eight register pins in a small square, and the branches above them up to eight
 # buffers each in larger squares. Branch wires are longer, and switching neighbours could pull a weak or
-# long one far enough to glitch a reset, so branches are strong and their loads lie close together. Once 64 branches or fewer are left, the trunk halves
-# the die at each level, so that each of its buffers drives two wires rather than a star across the die.
+# long one far enough to glitch a reset, so branches are strong and their loads lie close together. Once 64
+# branches or fewer are left, or once a level of branches joins no two points, the trunk halves the die at
+# each level, so that each of its buffers drives two wires rather than a star across the die. A group of one
+# point gets no buffer and goes up to the next level as it is, since a buffer that drives a single buffer at
+# its own place only adds a stage to every path through it.
 set leaf_master [$db findMaster $reset_leaf_buffer]
 set branch_master [$db findMaster $reset_branch_buffer]
 set trunk_master [$db findMaster $reset_trunk_buffer]
 set level 0
+set trunk 0
+set passed 0
 set tree_buffers {}
 while {[llength $points] > 1} {
   set next {}
   if {$level == 0} {
     set master $leaf_master
     set groups [reset_group $points $reset_fanout [expr {$reset_leaf_square * $dbu}] 0]
-  } elseif {[llength $points] > 64} {
+  } elseif {!$trunk && [llength $points] > 64} {
     set master [expr {$level == 1 ? $branch_master : $trunk_master}]
     set groups [reset_group $points $reset_fanout [expr {$reset_branch_square * $level * $dbu}] [expr {$reset_branch_span * $dbu}]]
+    if {[llength $groups] == [llength $points]} {
+      set trunk 1
+      set master $trunk_master
+      set groups [reset_split $points 2]
+    }
   } else {
+    set trunk 1
     set master $trunk_master
     set groups [reset_split $points 2]
   }
   set group_index 0
   foreach group $groups {
+    if {[llength $group] == 1} {
+      lappend next [lindex $group 0]
+      incr passed
+      continue
+    }
     set buffer [odb::dbInst_create $block $master "core_reset_buffer_${level}_$group_index"]
     set net [odb::dbNet_create $block "core_reset_${level}_$group_index"]
     [$buffer findITerm X] connect $net
@@ -148,6 +164,7 @@ while {[llength $points] > 1} {
   set points $next
   incr level
 }
+puts "reset tree: $passed groups of one point passed up without a buffer"
 
 # Run repeaters from the synchronizer to the tree's top
 # A buffer every few hundred microns keeps the trunk's slew low.
@@ -186,9 +203,12 @@ foreach buffer $tree_buffers {
 puts "reset tree: $spaced_nets branch and trunk nets at double spacing"
 
 # Keep the tree from repair
-# Timing repair would otherwise take the tree apart and string buffers along the recovery paths.
+# Timing repair would otherwise take the tree apart and string buffers along the recovery paths. Its nets are
+# kept too: the repair of slew, load and noise on the global routes, where a spaced net had detoured round
+# crowded tracks, strung up to eight buffers along the detour and locked it in.
 foreach buffer $tree_buffers {
   $buffer setDoNotTouch 1
+  [[$buffer findITerm X] getNet] setDoNotTouch 1
 }
 puts [format "reset tree: %d buffers in %d levels and %d repeaters, in %.1f s" [llength $tree_buffers] $level \
   [expr {max(0, $repeater_count - 1)}] [expr {([clock milliseconds] - $reset_tree_start) / 1000.0}]]
