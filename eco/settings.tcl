@@ -57,9 +57,8 @@ set eco_engines [setting_from_environment ECO_ENGINE routed]
 set access_retries 2
 
 # Mend reset recovery first
-# The core reset reaches its farthest registers through some thirty buffers, and at 6.250 ns the release
-# misses recovery on a few of them. These paths lie far from the worst setup paths, which the setup engines
-# repair, so a first round sizes the cells of every recovery path under the margin. Recovery is checked at
+# Recovery paths lie far from the worst setup paths, which the setup engines repair, so where one misses the
+# margin at 6.250 ns a first round sizes the cells of every recovery path under it. Recovery is checked at
 # the registers' asynchronous reset pins.
 set recovery_pins {*/RESET_B}
 set recovery_margin 0.05

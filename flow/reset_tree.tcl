@@ -204,8 +204,8 @@ puts "reset tree: $spaced_nets branch and trunk nets at double spacing"
 
 # Keep the tree from repair
 # Timing repair would otherwise take the tree apart and string buffers along the recovery paths. Its nets are
-# kept too: the repair of slew, load and noise on the global routes, where a spaced net had detoured round
-# crowded tracks, strung up to eight buffers along the detour and locked it in.
+# kept too, since the repair of slew, load and noise on the global routes strings buffers along the detour of a
+# spaced net round crowded tracks and so fixes the detour in place.
 foreach buffer $tree_buffers {
   $buffer setDoNotTouch 1
   [[$buffer findITerm X] getNet] setDoNotTouch 1
