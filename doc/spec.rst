@@ -570,10 +570,10 @@ Registering the allocation and marker-completion state later added 2,064 flops, 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 43ce3e2. The outline was set at the first freeze (commit 76eb290), whose synthesis
+The RTL is frozen at commit 90a1928. The outline was set at the first freeze (commit 76eb290), whose synthesis
 gave 113,086 cells and 2.192 mm2 of standard cells, and 2.600 mm2 with every flop counted at its scan size. It
 follows from that area at 56% utilization of the core less the SRAMs (1.540 mm2) and the keep-out (0.0625 mm2).
-The synthesis now builds for speed under the same constraints, which gives 116,900 cells at the current freeze.
+The synthesis now builds for speed under the same constraints, which gives 118,158 cells at the current freeze.
 The outline stays that of the first freeze.
 
 .. list-table::
@@ -587,9 +587,9 @@ The outline stays that of the first freeze.
    * - die
      - 2507.04 x 2509.92 um, 6.292 mm2, within the 7 mm2 limit
    * - island utilization after routing
-     - 57.0%, from the clock report on run mend-1
+     - 57.0%, from the clock report on run mend-2
    * - core utilization after routing
-     - 68.7% with clock tree, repair and scan buffers, from the same report
+     - 68.9% with clock tree, repair and scan buffers, from the same report
 
 Risks
 -----
