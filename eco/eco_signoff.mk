@@ -22,8 +22,9 @@ ECO_BUDGET_BAD_CONFIG := tests/cases/eco_budget_stale.toml
 # Sign off the ECO layout
 # Sign-off judges the ECO layout at 160 MHz against the frozen base, then the project's own checks run on it.
 # SIGNOFF_FLAGS passes --record or --release on, as for the base.
-# The own checks run whatever sign-off's verdict, and the target fails if either failed.
-signoff-eco: $(ECO_FINAL_BUILD)/carvel_xbar.gds
+# The own checks run whatever sign-off's verdict, and the target fails if either failed. The frozen check
+# compares with the base's final layout, so that is built first when the target runs alone.
+signoff-eco: $(ECO_FINAL_BUILD)/carvel_xbar.gds $(FINAL_BUILD)/carvel_xbar.gds
 	status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -D eco_layout=$(ECO_FINAL_BUILD) -j $(ECO_SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k eco-budget sram-placement-check eco-equiv eco-scan-check || status=1; \
