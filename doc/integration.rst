@@ -213,8 +213,8 @@ Clock latency in the timing models
 The models carry the insertion delay of each clock as its minimum and maximum clock tree path. For ``core_clk`` the
 earliest sink is an SRAM clock pin, which the tree clocks about 1 ns ahead of the registers, and the latest is a
 register. The table gives the insertion delay that ``make views`` measured on the base revision's routed database,
-the layout of run mend-1 (which run whole-9 rebuilt byte for byte, and whole-10 with the same figures in its
-views), on each corner's own extraction. The clock edge at the pin is ideal, and each arrival is
+the layout of run mend-2 (which run whole-11 rebuilt byte for byte), in run whole-12 on each corner's own
+extraction. The clock edge at the pin is ideal, and each arrival is
 taken midway between early and late. A slower edge adds to every figure as the models' tables give it, for example
 about 0.07 ns at a transition of 0.17 ns at the slow corner. The port budgets count from the mean arrival at the
 registers.
@@ -229,29 +229,29 @@ registers.
      - ``axi_clk`` registers, min / mean / max (ns)
      - ``core_clk`` clock tree path in the model, min / max (ns)
    * - slow
-     - 1.966 / 2.162 / 2.366
-     - 1.278 to 1.339
-     - 2.272 / 2.275 / 2.277
-     - 1.278 / 2.366
+     - 2.006 / 2.156 / 2.290
+     - 0.976 to 1.048
+     - 2.255 / 2.258 / 2.261
+     - 0.976 / 2.290
    * - typical
-     - 1.308 / 1.415 / 1.547
-     - 0.842 to 0.881
-     - 1.438 / 1.441 / 1.443
-     - 0.842 / 1.547
+     - 1.317 / 1.415 / 1.520
+     - 0.650 to 0.699
+     - 1.432 / 1.433 / 1.436
+     - 0.650 / 1.520
    * - fast
-     - 0.910 / 0.986 / 1.078
-     - 0.584 to 0.614
-     - 0.983 / 0.986 / 0.988
-     - 0.584 / 1.078
+     - 0.911 / 0.985 / 1.087
+     - 0.461 to 0.501
+     - 0.981 / 0.983 / 0.985
+     - 0.461 / 1.087
 
-There are 27,988 ``core_clk`` registers, 82 ``axi_clk`` registers and 32 SRAM clock pins. The ``axi_clk`` clock tree
+There are 27,990 ``core_clk`` registers, 82 ``axi_clk`` registers and 32 SRAM clock pins. The ``axi_clk`` clock tree
 path in each model equals the span of its registers. ``make views`` writes these figures for each revision and
 corner to ``reports/clock_latency_CORNER.txt`` in the revision's folder.
 
 Supply straps for the IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's static IR drop of 0.177% (2.12 mV) on VSS and 0.083% on VDD at 263.5 mW, in run whole-10, feeds the
+Sign-off's static IR drop of 0.101% (1.21 mV) on VSS and 0.085% on VDD at 258.4 mW, in run whole-11, feeds the
 block only where the chip's
 TopMetal2 straps cross the block's TopMetal1 straps of the same net, as the section Power describes. The figure
 holds for these straps alone.
@@ -294,12 +294,13 @@ What differs between the revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both revisions keep the outline, the pins, the SRAM placement, the clock tree and the supply straps, so the chip's
-floorplan and supply take either of them unchanged, and one cover abstract serves both. No ECO round was kept on
-the current base (run eco-37), so the ECO revision's routed database, GDS, netlists and SPEF are the base's, and
-its views differ from the base's only in the 160 MHz constraints and the timing models made from them. Its clock
-insertion delays equal the base's (whole-10). A top that balances its tree to the views must take each revision's
-own figures from ``reports/clock_latency_CORNER.txt``. The ECO revision is not signed off,
-since it misses 6.250 ns and reset recovery at that period.
+floorplan and supply take either of them unchanged, and one cover abstract serves both. The ECO revision's routed
+database differs from the base's in 4,909 resized, added or moved cells (run eco-46), so its GDS, netlists, SPEF
+and wiring abstract are its own, and its views are made with the 160 MHz constraints. The ECO leaves the clock tree
+as it is, but the coupling of its new wires moves the clock insertion delays by up to 0.07 ns at slow, so a top
+that balances its tree to the views must take each revision's own figures from
+``reports/clock_latency_CORNER.txt``. The ECO revision is not signed off,
+since it misses 6.250 ns by 0.046 ns on 39 ends.
 
 .. list-table::
    :header-rows: 1
@@ -312,17 +313,17 @@ since it misses 6.250 ns and reset recovery at that period.
      - 6.510 ns
      - 6.250 ns
    * - Sign-off setup slack at slow, functional mode
-     - +0.0727 ns (mend-1, whole-10)
-     - -0.1873 ns (eco-37, whole-10 ECO)
+     - +0.1479 ns (mend-2, whole-11)
+     - -0.0457 ns (eco-46, whole-12 ECO)
    * - Sign-off recovery slack at slow, functional mode
-     - +0.165 ns (mend-1, whole-10)
-     - -0.095 ns (eco-37, whole-10 ECO)
+     - +1.473 ns (mend-2, whole-11)
+     - +1.475 ns (eco-46, whole-12 ECO)
    * - Sign-off hold slack at fast
-     - +0.061 ns (mend-1, whole-10)
-     - +0.061 ns (eco-37, whole-10 ECO)
+     - +0.059 ns (mend-2, whole-11)
+     - +0.081 ns (eco-46, whole-12 ECO)
    * - Mean ``core_clk`` register insertion delay at slow
-     - 2.162 ns (whole-10 views)
-     - 2.162 ns (whole-10 views)
+     - 2.156 ns (whole-12 views)
+     - 2.196 ns (whole-12 views)
    * - Static IR drop
-     - 0.177% (2.12 mV) at 263.5 mW (whole-10)
-     - 0.184% (2.21 mV) at 274.4 mW (whole-10 ECO)
+     - 0.101% (1.21 mV) at 258.4 mW (whole-11)
+     - 0.106% (1.27 mV) at 270.3 mW (whole-12 ECO)

@@ -816,6 +816,69 @@ fast corners where the run reached a clock tree. Each run with a name has a reco
      - n/a
      - 0
      - 0 changed instances
+   * - rtl-04
+     - 90a1928
+     - locked bench 16 of 16 with the new reset_axi case, four-state, crossing fan-in check, configuration bus bench of a request cut by an AXI reset
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - tree-0
+     - 90a1928
+     - routed from the mended RTL with the reset tree of 43ce3e2, flow's wires; recovery +0.188
+     - +0.034
+     - 0
+     - +0.123, +0.072
+     - 35 tracks
+     - 0
+     - n/a
+   * - mend-2
+     - 90a1928
+     - routed with the reset tree without single-fanout buffers, flow's wires; recovery +2.428
+     - +0.054
+     - 0
+     - +0.234, +0.082
+     - 45 tracks
+     - 0
+     - 162,731 placed cells
+   * - eco-46
+     - 90a1928
+     - ECO on mend-2: three rounds kept; sign-off's slack check of the ECO layout, -0.0457 on 39 ends
+     - -0.0457
+     - -0.605
+     - +0.212, +0.081
+     - n/a
+     - 0
+     - 4,909 changed instances
+   * - eco-47 to eco-50
+     - 90a1928
+     - the ECO on mend-2 with one change each, outside make; none kept a round past eco-46's, the best stayed at -0.137 on the flow's wires (eco-50)
+     - -0.137
+     - -13.03
+     - n/a
+     - n/a
+     - 0
+     - at most 4,956 changed instances
+   * - whole-11
+     - 90a1928
+     - ``make signoff-base`` with --record on a fresh clone of 3c62229: SIGNOFF PASS, 29 checks with the lock, layouts equal mend-2's
+     - +0.1479
+     - 0
+     - +0.169, +0.059
+     - 45 tracks
+     - 0
+     - 162,731 placed cells
+   * - whole-12 ECO
+     - 90a1928
+     - ``make signoff-eco`` with --record and ``make views`` on a fresh clone of 6096236: SIGNOFF OPEN on the listed setup miss alone, own checks passed, layout equal eco-46's
+     - -0.0457
+     - -0.605
+     - +0.212, +0.081
+     - n/a
+     - 0
+     - 4,909 changed instances
 
 Records
 -------
@@ -840,3 +903,4 @@ Records
 - ``release-4`` and ``release-4 ECO``: `Release 1.3 <release_1_3.rst>`_
 - ``corr-1``, ``corr-2``, ``speed-2``, ``eco-35``, ``island-6``, ``eco-36``, ``cover-1``, ``whole-8`` and ``whole-8 ECO``: `The base's wires matched to sign-off, and the 160 MHz revision on that base <extraction_160.rst>`_
 - ``rtl-03``, ``mend-1``, ``eco-37`` to ``eco-45``, ``wide-1``, ``whole-9``, ``whole-9 ECO``, ``whole-10`` and ``whole-10 ECO``: `The mended VC pick and reset crossing, with a new base and 160 MHz ECO <rtl_mend.rst>`_
+- ``rtl-04``, ``tree-0``, ``mend-2``, ``eco-46`` to ``eco-50``, ``whole-11`` and ``whole-12 ECO``: `The AXI reset before a handshake, the reset tree, and the 160 MHz ECO on the new base <axi_reset_tree.rst>`_

@@ -1,41 +1,42 @@
 name,figure,value
-carvel_xbar,bench_cycles,5438
+carvel_xbar,bench_cycles,5596
 carvel_xbar,bench_flits_per_port_cycle,1
 carvel_xbar,bench_head_latency_cycles,6
-carvel_xbar,bench_workload_all_vcs_end_ns,14683.3
-carvel_xbar,bench_workload_all_vcs_start_ns,9475.3
-carvel_xbar,bench_workload_one_vc_end_ns,23842.9
-carvel_xbar,bench_workload_one_vc_start_ns,18634.9
-carvel_xbar,cell_area_um2,3.19665e+06
+carvel_xbar,bench_workload_all_vcs_end_ns,15047.9
+carvel_xbar,bench_workload_all_vcs_start_ns,9839.9
+carvel_xbar,bench_workload_one_vc_end_ns,24174.9
+carvel_xbar,bench_workload_one_vc_start_ns,18966.9
+carvel_xbar,cell_area_um2,3.20279e+06
 carvel_xbar,core_area_um2,6.2543e+06
 carvel_xbar,die_area_um2,6.29247e+06
-carvel_xbar,excepted_endpoints,54112
+carvel_xbar,excepted_endpoints,54116
 carvel_xbar,exceptions,5
-carvel_xbar,hold_slack_ns,0.060676
+carvel_xbar,hold_slack_ns,0.059227
 carvel_xbar,max_delays_ns,23
 carvel_xbar,period_ns,6.51
-carvel_xbar,power_mw,263.487
-carvel_xbar,setup_slack_ns,0.072701
-carvel_xbar,synth_cells,116884
-carvel_xbar,timed_endpoints,198702
-carvel_xbar,wire_length_um,1.22703e+07
-carvel_xbar-eco160,bench_cycles,5438
+carvel_xbar,power_mw,258.401
+carvel_xbar,setup_slack_ns,0.147872
+carvel_xbar,synth_cells,118142
+carvel_xbar,timed_endpoints,198712
+carvel_xbar,wire_length_um,1.23665e+07
+carvel_xbar-eco160,bench_cycles,5596
 carvel_xbar-eco160,bench_flits_per_port_cycle,1
 carvel_xbar-eco160,bench_head_latency_cycles,6
-carvel_xbar-eco160,bench_workload_all_vcs_end_ns,14683.3
-carvel_xbar-eco160,bench_workload_all_vcs_start_ns,9475.3
-carvel_xbar-eco160,bench_workload_one_vc_end_ns,23842.9
-carvel_xbar-eco160,bench_workload_one_vc_start_ns,18634.9
-carvel_xbar-eco160,cell_area_um2,3.19665e+06
+carvel_xbar-eco160,bench_workload_all_vcs_end_ns,15047.9
+carvel_xbar-eco160,bench_workload_all_vcs_start_ns,9839.9
+carvel_xbar-eco160,bench_workload_one_vc_end_ns,24174.9
+carvel_xbar-eco160,bench_workload_one_vc_start_ns,18966.9
+carvel_xbar-eco160,cell_area_um2,3.24085e+06
 carvel_xbar-eco160,core_area_um2,6.2543e+06
 carvel_xbar-eco160,die_area_um2,6.29247e+06
-carvel_xbar-eco160,excepted_endpoints,54112
+carvel_xbar-eco160,eco_cells_changed,4909
+carvel_xbar-eco160,excepted_endpoints,54116
 carvel_xbar-eco160,exceptions,5
-carvel_xbar-eco160,hold_slack_ns,0.060676
+carvel_xbar-eco160,hold_slack_ns,0.080548
 carvel_xbar-eco160,max_delays_ns,23
 carvel_xbar-eco160,period_ns,6.25
-carvel_xbar-eco160,power_mw,274.446
-carvel_xbar-eco160,setup_slack_ns,-0.187299
-carvel_xbar-eco160,synth_cells,116884
-carvel_xbar-eco160,timed_endpoints,198702
-carvel_xbar-eco160,wire_length_um,1.22703e+07
+carvel_xbar-eco160,power_mw,270.278
+carvel_xbar-eco160,setup_slack_ns,-0.045726
+carvel_xbar-eco160,synth_cells,118142
+carvel_xbar-eco160,timed_endpoints,198712
+carvel_xbar-eco160,wire_length_um,1.24922e+07
