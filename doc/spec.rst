@@ -570,7 +570,7 @@ Registering the allocation and marker-completion state later added 2,064 flops, 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 90a1928. The outline was set at the first freeze (commit 76eb290), whose synthesis
+The RTL is frozen at commit 0124eaa. The outline was set at the first freeze (commit 76eb290), whose synthesis
 gave 113,086 cells and 2.192 mm2 of standard cells, and 2.600 mm2 with every flop counted at its scan size. It
 follows from that area at 56% utilization of the core less the SRAMs (1.540 mm2) and the keep-out (0.0625 mm2).
 The synthesis now builds for speed under the same constraints, which gives 118,158 cells at the current freeze.

@@ -817,7 +817,7 @@ fast corners where the run reached a clock tree. Each run with a name has a reco
      - 0
      - 0 changed instances
    * - rtl-04
-     - 90a1928
+     - 0124eaa
      - locked bench 16 of 16 with the new reset_axi case, four-state, crossing fan-in check, configuration bus bench of a request cut by an AXI reset
      - n/a
      - n/a
@@ -826,7 +826,7 @@ fast corners where the run reached a clock tree. Each run with a name has a reco
      - n/a
      - n/a
    * - tree-0
-     - 90a1928
+     - 0124eaa
      - routed from the mended RTL with the reset tree of 43ce3e2, flow's wires; recovery +0.188
      - +0.034
      - 0
@@ -835,7 +835,7 @@ fast corners where the run reached a clock tree. Each run with a name has a reco
      - 0
      - n/a
    * - mend-2
-     - 90a1928
+     - 0124eaa
      - routed with the reset tree without single-fanout buffers, flow's wires; recovery +2.428
      - +0.054
      - 0
@@ -844,7 +844,7 @@ fast corners where the run reached a clock tree. Each run with a name has a reco
      - 0
      - 162,731 placed cells
    * - eco-46
-     - 90a1928
+     - 0124eaa
      - ECO on mend-2: three rounds kept; sign-off's slack check of the ECO layout, -0.0457 on 39 ends
      - -0.0457
      - -0.605
@@ -853,7 +853,7 @@ fast corners where the run reached a clock tree. Each run with a name has a reco
      - 0
      - 4,909 changed instances
    * - eco-47 to eco-50
-     - 90a1928
+     - 0124eaa
      - the ECO on mend-2 with one change each, outside make; none kept a round past eco-46's, the best stayed at -0.137 on the flow's wires (eco-50)
      - -0.137
      - -13.03
@@ -862,7 +862,7 @@ fast corners where the run reached a clock tree. Each run with a name has a reco
      - 0
      - at most 4,956 changed instances
    * - whole-11
-     - 90a1928
+     - 0124eaa
      - ``make signoff-base`` with --record on a fresh clone of 3c62229: SIGNOFF PASS, 29 checks with the lock, layouts equal mend-2's
      - +0.1479
      - 0
@@ -871,7 +871,7 @@ fast corners where the run reached a clock tree. Each run with a name has a reco
      - 0
      - 162,731 placed cells
    * - whole-12 ECO
-     - 90a1928
+     - 0124eaa
      - ``make signoff-eco`` with --record and ``make views`` on a fresh clone of 6096236: SIGNOFF OPEN on the listed setup miss alone, own checks passed, layout equal eco-46's
      - -0.0457
      - -0.605

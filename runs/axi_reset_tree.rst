@@ -6,7 +6,7 @@ handshake, let the core perform a write that no master had issued. The slave's t
 the synchronized copy of the AXI reset, stepped from HANDSHAKE to REQUEST at that edge although the reset had
 already cleared the ready outputs, and the request registers took the address and data that the master drove in
 reset. The configuration bus, whose view of the AXI reset still held the sample from before that edge, took the
-request. The mend (commit 90a1928) moved the RTL freeze, so the base was rebuilt on the fixed outline, pins, SRAM
+request. The mend (commit 0124eaa) moved the RTL freeze, so the base was rebuilt on the fixed outline, pins, SRAM
 places and keep-out. That rebuild was also used to find why the reset tree had lost its recovery margin and why
 no ECO round survived routing on the base of 43ce3e2. Every layout stage ran with 8 threads and the ECO with 4.
 
@@ -16,7 +16,7 @@ Runs
 - rtl-04: ``make bench``, ``make four-state``, ``make crossing-fanin``, ``make cfg-reset-cut`` and
   ``make cfg-reset-cut-fails`` on the mended RTL, and the locked bench's ``reset_axi`` run on 43ce3e2's RTL and
   on each half of the mend alone.
-- tree-0: ``make final`` of 90a1928, the mended RTL with the reset tree of 43ce3e2.
+- tree-0: ``make final`` of 0124eaa, the mended RTL with the reset tree of 43ce3e2.
 - mend-2: ``make final`` of 3c62229, the reset tree without single-fanout buffers and with its nets kept from
   repair, with ``make route-check``, ``make check-floorplan``, ``make cell-breakdown`` and ``make eco-budget``.
 - eco-46: ``make eco`` on mend-2, and sign-off's slack check and frozen check of the ECO layout, each with its
