@@ -13,10 +13,12 @@ ECO_FOLDERS = FLOW_BUILD=$(FLOW_BUILD) ECO_BUILD=$(ECO_BUILD) ECO_FLOW_SDC=$(ECO
   ECO_ENGINE="$(ECO_ENGINE)" ECO_THREADS=$(ECO_THREADS)
 
 # Choose the repair of each round
-# loop moves and sizes the allocation loop's cells, routed runs the layout tool's routed repair and
-# repair runs setup repair. None of them gained worst slack on the closure base, and the routed repair
-# cut the TNS most within the routing noise of the worst slack, so it is the default.
-ECO_ENGINE ?= routed
+# loop moves and sizes the allocation loop's cells, routed runs the layout tool's routed repair, closing
+# runs it at the price of speed for a near miss, and repair runs setup repair. The routed repair cuts the
+# TNS most within the routing noise of the worst slack. Started at the near miss's price, its first round
+# loses more worst slack to its new wires than the noise allows, so the closing rounds follow once the
+# routed rounds stop gaining.
+ECO_ENGINE ?= routed closing
 
 # Pin the ECO's thread count
 # The ECO runs with 4 threads, which its scripts also set, so the layout tool is started with as many.

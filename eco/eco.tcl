@@ -420,7 +420,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Cells under dont_touch stay, so every engine sizes, buffers and moves only data path cells.
   remove_fillers
   set_clock_nets_special 1
-  if {$round_engine eq "routed"} {
+  if {$round_engine eq "closing"} {
+    run_hook eco/closing_price
+  }
+  if {$round_engine in {routed closing}} {
 
     # Lock every cell off the failing paths
     # The routed repair legalizes and routes by itself, so the cells that it must leave are locked and
@@ -506,7 +509,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   incr changed_cells [expr {[dict size $round_cells] - $kept_cells}]
   set destroyed 0
   dict for {name net} $touched {
-    if {$round_engine ne "routed" && [$net getWire] ne "NULL"} {
+    if {$round_engine ni {routed closing} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr destroyed
     }
@@ -531,7 +534,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # Route the touched nets
   # The routed repair has routed its own.
-  if {$round_engine ne "routed"} {
+  if {$round_engine ni {routed closing}} {
     global_route -end_incremental
     set route_fault [catch {route_touched_nets $route_options $round_cells} route_message]
 

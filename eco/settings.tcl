@@ -48,9 +48,10 @@ set least_tns_share 0.05
 set slack_tolerance 0.03
 
 # Choose the repairs of the rounds
-# routed runs the layout tool's routed repair with every cell off the failing paths held, loop moves the
-# failing paths' cells toward their pins and sizes the worst paths, and repair runs setup repair. Each
-# engine of the list runs rounds until it stops gaining, and the next one goes on from there.
+# routed runs the layout tool's routed repair with every cell off the failing paths held, closing runs the same
+# repair at the higher price of speed that the layout tool gives for closing a near miss, loop moves the failing
+# paths' cells toward their pins and sizes the worst paths, and repair runs setup repair. Each engine of the
+# list runs rounds until it stops gaining, and the next one goes on from there.
 set eco_engines [setting_from_environment ECO_ENGINE routed]
 
 # Retry routing where moved cells shut pins in
