@@ -295,12 +295,12 @@ What differs between the revisions
 
 Both revisions keep the outline, the pins, the SRAM placement, the clock tree and the supply straps, so the chip's
 floorplan and supply take either of them unchanged, and one cover abstract serves both. The ECO revision's routed
-database differs from the base's in 4,909 resized, added or moved cells (run eco-46), so its GDS, netlists, SPEF
+database differs from the base's in 5,072 resized, added or moved cells (run eco-56), so its GDS, netlists, SPEF
 and wiring abstract are its own, and its views are made with the 160 MHz constraints. The ECO leaves the clock tree
-as it is, but the coupling of its new wires moves the clock insertion delays by up to 0.07 ns at slow, so a top
+as it is, but the coupling of its new wires moves the clock insertion delays by up to 0.08 ns at slow, so a top
 that balances its tree to the views must take each revision's own figures from
 ``reports/clock_latency_CORNER.txt``. The ECO revision is not signed off,
-since it misses 6.250 ns by 0.046 ns on 39 ends.
+since it misses 6.250 ns by 0.045 ns on 26 ends.
 
 .. list-table::
    :header-rows: 1
@@ -314,16 +314,16 @@ since it misses 6.250 ns by 0.046 ns on 39 ends.
      - 6.250 ns
    * - Sign-off setup slack at slow, functional mode
      - +0.1479 ns (mend-2, whole-11)
-     - -0.0457 ns (eco-46, whole-12 ECO)
+     - -0.0451 ns (eco-56, whole-13 ECO)
    * - Sign-off recovery slack at slow, functional mode
      - +1.473 ns (mend-2, whole-11)
-     - +1.475 ns (eco-46, whole-12 ECO)
+     - +1.475 ns (eco-56, whole-13 ECO)
    * - Sign-off hold slack at fast
      - +0.059 ns (mend-2, whole-11)
-     - +0.081 ns (eco-46, whole-12 ECO)
+     - +0.082 ns (eco-56, whole-13 ECO)
    * - Mean ``core_clk`` register insertion delay at slow
-     - 2.156 ns (whole-12 views)
-     - 2.196 ns (whole-12 views)
+     - 2.156 ns (whole-12 and whole-13 views)
+     - 2.201 ns (whole-13 views)
    * - Static IR drop
      - 0.101% (1.21 mV) at 258.4 mW (whole-11)
-     - 0.106% (1.27 mV) at 270.3 mW (whole-12 ECO)
+     - 0.105% (1.27 mV) at 270.3 mW (whole-13 ECO)

@@ -879,6 +879,33 @@ fast corners where the run reached a clock tree. Each run with a name has a reco
      - n/a
      - 0
      - 4,909 changed instances
+   * - eco-51 to eco-55, eco-57
+     - 0124eaa
+     - the ECO on mend-2 with one change each, outside make: high effort, more internal repair rounds, repeaters on long wires of weak drivers, and the closing rounds after more internal rounds; the figures are eco-52's on the flow's wires, and sign-off's slack check read it at -0.0473 on 32 ends
+     - -0.131
+     - -11.02
+     - +0.241, +0.085
+     - n/a
+     - 0
+     - 4,782 changed instances (eco-52)
+   * - eco-56
+     - 0124eaa
+     - ECO on mend-2 with closing rounds: three routed and three closing rounds kept, figures on the flow's wires; sign-off's slack check of the ECO layout read -0.0451 on 26 ends
+     - -0.124
+     - -10.78
+     - +0.242, +0.084
+     - n/a
+     - 0
+     - 5,072 changed instances
+   * - whole-13 ECO
+     - 0124eaa
+     - ``make signoff-eco`` with --record and ``make views`` on a fresh clone of 225310e: SIGNOFF OPEN on the listed setup miss alone, own checks passed, layout equal eco-56's
+     - -0.0451
+     - -0.441
+     - +0.216, +0.082
+     - n/a
+     - 0
+     - 5,072 changed instances
 
 Records
 -------
@@ -904,3 +931,4 @@ Records
 - ``corr-1``, ``corr-2``, ``speed-2``, ``eco-35``, ``island-6``, ``eco-36``, ``cover-1``, ``whole-8`` and ``whole-8 ECO``: `The base's wires matched to sign-off, and the 160 MHz revision on that base <extraction_160.rst>`_
 - ``rtl-03``, ``mend-1``, ``eco-37`` to ``eco-45``, ``wide-1``, ``whole-9``, ``whole-9 ECO``, ``whole-10`` and ``whole-10 ECO``: `The mended VC pick and reset crossing, with a new base and 160 MHz ECO <rtl_mend.rst>`_
 - ``rtl-04``, ``tree-0``, ``mend-2``, ``eco-46`` to ``eco-50``, ``whole-11`` and ``whole-12 ECO``: `The AXI reset before a handshake, the reset tree, and the 160 MHz ECO on the new base <axi_reset_tree.rst>`_
+- ``eco-51`` to ``eco-57`` and ``whole-13 ECO``: `Closing rounds for the 160 MHz ECO on the new base <eco_closing.rst>`_

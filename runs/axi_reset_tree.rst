@@ -128,8 +128,9 @@ Sign-off's slack check of the ECO layout read:
 Recovery is met, so its pending row was removed. Sign-off's frozen check, which had stopped on an ECO layout
 equal to its base, passed 6 of 6 items on this one, and the goal on changed instances read 4,909 of 8,137, so
 the two rows that listed them as faults of the command were removed too. The worst path ends in ``sg13g2_o21ai_1`` ``_170001_``, the only size of that
-cell, which drives 53 fF with a 0.82 ns slew, because its net also runs 260 um to the D pin of
-``g_port[4].u_input_head.head_port_select[14]``, off the path. The launch clock arrives 0.26 ns after the
+cell, which drives 53 fF with a 0.82 ns slew, because its net runs 257 um to the path's next gate
+(``remap90518``, an ``sg13g2_nand3_1``). Its other load, the D pin of
+``g_port[4].u_input_head.head_port_select[14]``, lies 25 um from it. The launch clock arrives 0.26 ns after the
 capture clock with the derates.
 
 So the rounds now survive routing on this base. On mend-1 the first round was the recovery round, whose
@@ -152,13 +153,14 @@ tried once on mend-2:
   was taken back.
 
 In eco-47 and eco-49 the first round's new wires moved the worst slack by more than its repair gained, as on
-mend-1. A fourth try followed the worst path's own cause:
+mend-1. A fourth try took the worst path's far load for one off the path:
 
 - eco-50, a round after the routed repair that puts the far side loads of the worst 500 paths' nets behind a
   new ``sg13g2_buf_2`` at the driver, where the net runs 60 um or more to loads off every failing path and
   those loads keep 0.3 ns of slack. It buffered 47 nets and cut the TNS from -13.53 to -13.03 ns, but the worst
-  slack stayed at -0.137 ns, and the round was taken back because the router shut in a pin of a new buffer,
-  which the ECO's retry can only mend for a cell that had a place before the round.
+  slack stayed at -0.137 ns, since the far load of the worst path's net is the path's own gate, and the round
+  was taken back because the router shut in a pin of a new buffer, which the ECO's retry can only mend for a
+  cell that had a place before the round.
 
 None of these changes was taken, and the ECO stays as committed. The setup miss stands in ``signoff/pending``
 with eco-46's figure. It is short of the -0.017 ns on 1 end that eco-36 reached on the RTL before the last two
