@@ -17,6 +17,10 @@ Runs
 - eco-56: ``make eco`` on mend-2 with the closing rounds (commit 225310e), and sign-off's slack check of its
   layout with its own ``--out``.
 - whole-13: ``make signoff-eco SIGNOFF_FLAGS=--record`` and ``make views`` on a fresh clone of 225310e.
+- eco-58 to eco-65: the ECO's rounds on mend-2 with one change each, run outside make in scratch worktrees of
+  24542f2; eco-61 to eco-65 started from eco-56's routed design. None of their changes is committed.
+- cpl-1: timing of whole-13's ECO layout in the layout tool on sign-off's slow parasitics of that run, and on
+  copies of them with the coupling of chosen nets scaled.
 
 The worst path of eco-46
 ------------------------
@@ -153,6 +157,62 @@ Results
      - 5,072
      - 5,072
 
+The tries after whole-13 (eco-58 to eco-60)
+-------------------------------------------
+
+- eco-58, the layout tool's option that keeps tracks free beside long late nets, in the ECO's options: rounds 1 to
+  6 came out equal to eco-56's, and the run was stopped. As in the flow (wide-1), the option changed nothing.
+- eco-59, the cells within 8 um of the failing paths' cells left free to move in the routed rounds (35,824 cells,
+  still under dont_touch), so that the legalizer could make room beside the weak gates: the first round's repair
+  placed 1,325 buffers, the legalizer moved cells up to 195 um, 6,280 nets lost their wires, and the layout
+  tool's own timing of the new wires read -0.255 ns, so it took its round back. The first two rounds changed no
+  cell, and the run was stopped.
+- eco-60, the routed repair with the last steps for near misses that the ECO leaves out, since they may change
+  the clock tree: rounds 1 to 6 came out equal to eco-56's, and the run was stopped.
+
+Coupling on the failing paths (cpl-1)
+-------------------------------------
+
+Timed in the layout tool on sign-off's slow parasitics, whole-13's ECO layout reads -0.0450 ns on 26 ends, as
+sign-off does. The worst paths to these 26 ends cross 552 nets, 116 of them 100 um long or more. On those 116 the
+coupling capacitances make up a median 33% of the net's wire capacitance in sign-off's SPEF, which times them as
+grounded. With the coupling capacitances of the 424 nets of 100 um or more on the worst paths to the 109 ends under
++0.03 ns scaled in a copy of that SPEF, the same timing read:
+
+.. code-block:: text
+
+   coupling as extracted   WNS -0.0450 ns, TNS -0.4531 ns, 26 failing ends
+   coupling x 0.75         WNS +0.0004 ns, TNS  0.0000 ns,  0 failing ends
+   coupling x 0.5          WNS +0.0084 ns, TNS  0.0000 ns,  0 failing ends
+
+This is an estimate of how much the coupling on those nets weighs, not a layout: a quarter less of it would close
+the revision.
+
+Routing the long nets again (eco-61 to eco-65)
+----------------------------------------------
+
+Each of these ran one kind of round on eco-56's routed design: the long nets (100 um or more) of the worst paths
+to the N worst ends under the ECO's setup margin lost their wires and were routed again, with every cell as it
+was, most of them with a routing rule of twice each layer's spacing.
+
+- eco-61, the rule given before global routing: for N = 100 (372 nets) global routing dropped the rule on 368
+  nets for congestion and rerouted nets around them, and the round read -0.890 ns and -400.4 ns of TNS on the
+  flow's wires and was taken back. For N = 300 (882 nets, the rule dropped on 877) the run was stopped during
+  detailed routing.
+- eco-62, the rule given after global routing, so that the detailed router alone keeps it: N = 100 (372 nets)
+  read -0.795 ns, N = 30 (111 nets) -0.643 ns. For N = 30 the router could not keep the spacing at 902 places
+  beside fixed wires, nor on 1,075 um of 63 nets' wire near their pins. Both were taken back.
+- eco-63, the same 111 nets routed again without the rule: -0.314 ns and -25.1 ns of TNS, taken back.
+- eco-64, the 111 nets' wires taken off after global routing, so that the detailed router routes them along
+  their earlier global routes: -0.568 ns with the rule and -0.295 ns without it, both taken back.
+- eco-65, the 111 nets also held to Metal4 and Metal5 by the layout tool's per-net layer setting: -0.454 ns with
+  the rule given after global routing, -0.464 ns along their earlier global routes with the rule, and -0.384 ns
+  without the rule, all taken back.
+
+In eco-56 the long nets of the 26 failing paths run 85% of their length on Metal4 and Metal5, against 48% for all
+nets. Routed again within the ECO, in every form above, they came out slower than the routes that they had, and
+the wider spacing made them slower still, so the ECO cannot take the coupling off them.
+
 What is open
 ------------
 
@@ -160,5 +220,7 @@ The ECO revision is not signed off: it misses 6.250 ns by 0.045 ns on 26 ends, w
 ``signoff/pending``. Within the ECO's rules (sizes, buffers and moves on a frozen clock tree and placement of the
 SRAMs), the repair stops with 3,065 of the 8,137 allowed changes unspent, because the island's rows have no room
 for the buffers that the worst stages need, and new wires there moved the paths around them by up to 0.04 ns
-(eco-54), about what a round gains. Room near the loop's weak gates would have to be left by the base's placement, which changes the
-base and its sign-off, and was not tried in this record.
+(eco-54), about what a round gains. Coupling on the failing paths' long nets weighs enough that a quarter less of
+it would close the revision (cpl-1), but every reroute of those nets within the ECO lost more than it saved
+(eco-61 to eco-65). Room near the loop's weak gates, or free tracks beside its long nets, would have to be left by
+the base's placement and routing, which changes the base and its sign-off, and was not tried in this record.
