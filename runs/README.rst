@@ -906,9 +906,9 @@ fast corners where the run reached a clock tree. Each run with a name has a reco
      - n/a
      - 0
      - 5,072 changed instances
-   * - eco-58 to eco-65
+   * - eco-58 to eco-66
      - 0124eaa
-     - the ECO on mend-2 with one change each, outside make: free tracks beside late nets, room beside the failing paths, the repair's last steps, and the failing paths' long nets routed again with and without twice the spacing; none kept a round past eco-56's, and the figures are those of eco-64 without the rule, the reroute that lost least, on the flow's wires, taken back
+     - the ECO on mend-2 with one change each, outside make: free tracks beside late nets, room beside the failing paths, the repair's last steps, and the failing paths' long nets or their neighbours routed again with and without twice the spacing; none kept a round past eco-56's, and the figures are those of eco-64 without the rule, the reroute that lost least, on the flow's wires, taken back
      - -0.295
      - -24.18
      - +0.239, +0.085
@@ -949,4 +949,4 @@ Records
 - ``corr-1``, ``corr-2``, ``speed-2``, ``eco-35``, ``island-6``, ``eco-36``, ``cover-1``, ``whole-8`` and ``whole-8 ECO``: `The base's wires matched to sign-off, and the 160 MHz revision on that base <extraction_160.rst>`_
 - ``rtl-03``, ``mend-1``, ``eco-37`` to ``eco-45``, ``wide-1``, ``whole-9``, ``whole-9 ECO``, ``whole-10`` and ``whole-10 ECO``: `The mended VC pick and reset crossing, with a new base and 160 MHz ECO <rtl_mend.rst>`_
 - ``rtl-04``, ``tree-0``, ``mend-2``, ``eco-46`` to ``eco-50``, ``whole-11`` and ``whole-12 ECO``: `The AXI reset before a handshake, the reset tree, and the 160 MHz ECO on the new base <axi_reset_tree.rst>`_
-- ``eco-51`` to ``eco-65``, ``cpl-1`` and ``whole-13 ECO``: `Closing rounds for the 160 MHz ECO on the new base <eco_closing.rst>`_
+- ``eco-51`` to ``eco-66``, ``cpl-1`` and ``whole-13 ECO``: `Closing rounds for the 160 MHz ECO on the new base <eco_closing.rst>`_

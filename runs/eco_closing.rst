@@ -17,8 +17,8 @@ Runs
 - eco-56: ``make eco`` on mend-2 with the closing rounds (commit 225310e), and sign-off's slack check of its
   layout with its own ``--out``.
 - whole-13: ``make signoff-eco SIGNOFF_FLAGS=--record`` and ``make views`` on a fresh clone of 225310e.
-- eco-58 to eco-65: the ECO's rounds on mend-2 with one change each, run outside make in scratch worktrees of
-  24542f2; eco-61 to eco-65 started from eco-56's routed design. None of their changes is committed.
+- eco-58 to eco-66: the ECO's rounds on mend-2 with one change each, run outside make in scratch worktrees of
+  24542f2; eco-61 to eco-66 started from eco-56's routed design. None of their changes is committed.
 - cpl-1: timing of whole-13's ECO layout in the layout tool on sign-off's slow parasitics of that run, and on
   copies of them with the coupling of chosen nets scaled.
 
@@ -188,7 +188,7 @@ grounded. With the coupling capacitances of the 424 nets of 100 um or more on th
 This is an estimate of how much the coupling on those nets weighs, not a layout: a quarter less of it would close
 the revision.
 
-Routing the long nets again (eco-61 to eco-65)
+Routing the long nets again (eco-61 to eco-66)
 ----------------------------------------------
 
 Each of these ran one kind of round on eco-56's routed design: the long nets (100 um or more) of the worst paths
@@ -209,6 +209,12 @@ was, most of them with a routing rule of twice each layer's spacing.
   the rule given after global routing, -0.464 ns along their earlier global routes with the rule, and -0.384 ns
   without the rule, all taken back.
 
+- eco-66, the other way round, in one session outside the ECO's rounds: the 116 long nets of the 26 failing paths
+  kept their wires and got the rule, and 210 of their neighbours (nets on the next track over 10 um or more, with
+  0.2 ns of slack or more, no clock net) lost their wires and were routed again along their earlier global routes.
+  The router kept the victims' own wires at the default spacing, and the TNS on the flow's wires rose from -10.4
+  to -16.0 ns (397 failing ends, from 301). With the 424 nets of cpl-1 and 788 neighbours it rose to -42.4 ns.
+
 In eco-56 the long nets of the 26 failing paths run 85% of their length on Metal4 and Metal5, against 48% for all
 nets. Routed again within the ECO, in every form above, they came out slower than the routes that they had, and
 the wider spacing made them slower still, so the ECO cannot take the coupling off them.
@@ -222,5 +228,5 @@ SRAMs), the repair stops with 3,065 of the 8,137 allowed changes unspent, becaus
 for the buffers that the worst stages need, and new wires there moved the paths around them by up to 0.04 ns
 (eco-54), about what a round gains. Coupling on the failing paths' long nets weighs enough that a quarter less of
 it would close the revision (cpl-1), but every reroute of those nets within the ECO lost more than it saved
-(eco-61 to eco-65). Room near the loop's weak gates, or free tracks beside its long nets, would have to be left by
+(eco-61 to eco-66). Room near the loop's weak gates, or free tracks beside its long nets, would have to be left by
 the base's placement and routing, which changes the base and its sign-off, and was not tried in this record.
