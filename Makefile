@@ -50,7 +50,7 @@ early: $(FLOW_BUILD)/placed.odb
 
 # Hold the routed result to the open items
 route-check: $(FLOW_BUILD)/routed.odb
-	tclsh scripts/check_route.tcl $(FLOW_BUILD)/route.log signoff/pending
+	tclsh scripts/check_route.tcl "$(FLOW_BUILD)/route.log $(FLOW_BUILD)/routed_timing.log" signoff/pending
 
 # Show that the routed gate fails on a bad log
 route-check-fails:

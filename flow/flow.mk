@@ -20,6 +20,7 @@ ROUTE_DEPTH ?= $(shell sed -n "s/.*parameter int ROUTE_DEPTH = \([0-9]*\).*/\1/p
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+LAYOUT_SDC_FILES := $(SDC_FILES) $(sort $(wildcard constraints/eco/*.sdc))
 FLOW_SETTINGS := flow/settings.tcl $(sort $(wildcard $(TOOL_HOOKS)/*.tcl))
 SCAN_SWAP := $(wildcard flow/scan_swap.tcl)
 SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
@@ -48,7 +49,7 @@ synth: $(SYNTH_BUILD)/carvel_xbar.v
 
 # Make the floorplan
 $(FLOW_BUILD)/floorplan.stamp: $(SYNTH_BUILD)/carvel_xbar.v flow-force
-	$(call stamp_inputs,$@,$< flow/floorplan.tcl $(SCAN_SWAP) $(FLOW_SETTINGS) $(SDC_FILES))
+	$(call stamp_inputs,$@,$< flow/floorplan.tcl $(SCAN_SWAP) $(FLOW_SETTINGS) $(LAYOUT_SDC_FILES))
 
 $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.stamp
 	$(FLOW_FOLDERS) $(call run_layout,flow/floorplan.tcl,$(FLOW_BUILD)/floorplan.log)
@@ -66,7 +67,7 @@ pdn: $(FLOW_BUILD)/pdn.odb
 
 # Place the cells
 $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/pdn.odb flow-force
-	$(call stamp_inputs,$@,$< flow/place.tcl flow/reset_tree.tcl $(SCAN_STITCH) $(FLOW_SETTINGS) $(SDC_FILES))
+	$(call stamp_inputs,$@,$< flow/place.tcl flow/reset_tree.tcl $(SCAN_STITCH) $(FLOW_SETTINGS) $(LAYOUT_SDC_FILES))
 
 $(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/place.stamp
 	$(FLOW_FOLDERS) $(call run_layout,flow/place.tcl,$(FLOW_BUILD)/place.log)
@@ -75,7 +76,7 @@ place: $(FLOW_BUILD)/placed.odb
 
 # Build the clock trees
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/placed.odb flow-force
-	$(call stamp_inputs,$@,$< flow/cts.tcl $(FLOW_SETTINGS) $(SDC_FILES))
+	$(call stamp_inputs,$@,$< flow/cts.tcl $(FLOW_SETTINGS) $(LAYOUT_SDC_FILES))
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.stamp
 	$(FLOW_FOLDERS) $(call run_layout,flow/cts.tcl,$(FLOW_BUILD)/cts.log)
@@ -84,10 +85,11 @@ cts: $(FLOW_BUILD)/cts.odb
 
 # Route the nets
 $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/cts.odb flow-force
-	$(call stamp_inputs,$@,$< flow/route.tcl $(FLOW_SETTINGS) $(SDC_FILES))
+	$(call stamp_inputs,$@,$< flow/route.tcl flow/routed_timing.tcl $(FLOW_SETTINGS) $(LAYOUT_SDC_FILES))
 
 $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/route.stamp
 	$(FLOW_FOLDERS) $(call run_layout,flow/route.tcl,$(FLOW_BUILD)/route.log)
+	$(FLOW_FOLDERS) $(call run_layout,flow/routed_timing.tcl,$(FLOW_BUILD)/routed_timing.log)
 
 route: $(FLOW_BUILD)/routed.odb
 

@@ -124,7 +124,7 @@ foreach corner {slow fast} {
   write_spef $build_folder/routed_$corner.spef
   read_spef -corner $corner $build_folder/routed_$corner.spef
 }
-report_stage routed $report_folder
+report_stage routed_aim $report_folder
 
 # Name the routed design
 file rename -force $build_folder/routed_unchecked.def $build_folder/routed.def

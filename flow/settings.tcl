@@ -42,7 +42,11 @@ set extraction_rules $platform/rcx_patterns.rules
 
 # Name the layout constraints
 # The layout times the functional mode with scan_en left free, so that repair also sees the shift paths.
-set flow_sdc constraints/carvel_xbar_flow.sdc
+# Placement, the clock trees and every repair time the core at the 160 MHz revision's clock, so that the
+# allocation loop is placed and routed for it and the ECO starts close to it; the routed base is then
+# reported at its own clock.
+set flow_sdc constraints/eco/carvel_xbar_flow.sdc
+set base_sdc constraints/carvel_xbar_flow.sdc
 
 # Set the floorplan targets
 # Utilization counts standard cells over the core less the SRAMs and the keep-out. The SRAMs stand a wider

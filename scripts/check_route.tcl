@@ -1,13 +1,16 @@
 # Routed result gate
 
 # Read the arguments
-lassign $argv route_log pending_file
-puts "check_route: reading $route_log"
-if {![file exists $route_log]} {
-  puts "check_route: FAIL, no route log $route_log"
-  exit 1
+lassign $argv route_logs pending_file
+set text ""
+foreach route_log $route_logs {
+  puts "check_route: reading $route_log"
+  if {![file exists $route_log]} {
+    puts "check_route: FAIL, no route log $route_log"
+    exit 1
+  }
+  append text [read [open $route_log]]
 }
-set text [read [open $route_log]]
 
 # Read the open items
 set pending {}
