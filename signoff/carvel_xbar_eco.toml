@@ -33,14 +33,14 @@ figure = "period_ns"
 max = 6.25
 
 # ECO instance budget, 5% of the base database's instances
-# make eco-budget counts the components of the base DEF, the layout built from the RTL with the AXI reset mend
-# and the reset tree without single-fanout buffers (run mend-2): 281,926 instances, 119,179 of them fill cells
-# and 162,747 without them. 5% of the smaller count, rounded down, is 8,137. make eco-budget fails once a rebuilt
-# base gives another figure than this max.
+# make eco-budget counts the components of the base DEF, the layout laid out at the 160 MHz clock from the RTL
+# with the AXI reset mend (run base-1): 282,270 instances, 116,126 of them fill cells and 166,144 without them.
+# 5% of the smaller count, rounded down, is 8,307. make eco-budget fails once a rebuilt base gives another figure
+# than this max.
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 8137
+max = 8307
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
