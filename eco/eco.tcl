@@ -657,6 +657,12 @@ if {$kept_round == 0} {
   report_line "eco: no round was kept, the base stays as the routed design"
   file copy -force $base_db $eco_folder/routed.odb
   file copy -force [file rootname $base_db].def $eco_folder/routed.def
+
+  # Date the copies now
+  # A copy keeps the base's date, which make would take as older than the ECO's inputs and run the ECO again.
+  foreach file [list $eco_folder/routed.odb $eco_folder/routed.def] {
+    file mtime $file [clock seconds]
+  }
   foreach corner {slow fast} {
     file rename -force $eco_folder/base_$corner.spef $eco_folder/routed_$corner.spef
   }
