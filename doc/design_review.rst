@@ -176,8 +176,10 @@ gets the same review.
      - The base is still repaired to 6.510 ns with its margins, so, as in tree-01, repair may stop once the
        island meets them and give the tree's gain back as slower logic.
      - serious
-     - Not taken: the base keeps its constraints and margins, and the ECO at 6.250 ns is the judge of the tree.
-     - ``make loop-clock`` on the base and the ECO layout, sign-off's slack check of the ECO layout
+     - Taken from base-1 on: placement, the clock trees and every repair of the layout time the core at
+       6.250 ns, and the routed base is reported at 6.510 ns. Until then the base kept its constraints and
+       margins, and its ECO stopped at -0.0451 ns (whole-13).
+     - runs base-1 and eco-67, sign-off's slack check of the ECO layout, whole-14
    * - I3
      - The scan chains are stitched by location, so each chain crosses between the two subtrees several times,
        and each crossing is a shift path without logic between trees that share little, which adds hold cells.

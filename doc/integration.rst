@@ -213,7 +213,7 @@ Clock latency in the timing models
 The models carry the insertion delay of each clock as its minimum and maximum clock tree path. For ``core_clk`` the
 earliest sink is an SRAM clock pin, which the tree clocks about 1 ns ahead of the registers, and the latest is a
 register. The table gives the insertion delay that ``make views`` measured on the base revision's routed database,
-the layout of run mend-2 (which run whole-11 rebuilt byte for byte), in run whole-12 on each corner's own
+the layout of run base-1 (which run whole-14 rebuilt byte for byte), in run eco-67 on each corner's own
 extraction. The clock edge at the pin is ideal, and each arrival is
 taken midway between early and late. A slower edge adds to every figure as the models' tables give it, for example
 about 0.07 ns at a transition of 0.17 ns at the slow corner. The port budgets count from the mean arrival at the
@@ -229,20 +229,20 @@ registers.
      - ``axi_clk`` registers, min / mean / max (ns)
      - ``core_clk`` clock tree path in the model, min / max (ns)
    * - slow
-     - 2.006 / 2.156 / 2.290
-     - 0.976 to 1.048
-     - 2.255 / 2.258 / 2.261
-     - 0.976 / 2.290
+     - 2.119 / 2.254 / 2.434
+     - 1.103 to 1.243
+     - 2.376 / 2.382 / 2.384
+     - 1.103 / 2.434
    * - typical
-     - 1.317 / 1.415 / 1.520
-     - 0.650 to 0.699
-     - 1.432 / 1.433 / 1.436
-     - 0.650 / 1.520
+     - 1.385 / 1.474 / 1.639
+     - 0.723 to 0.829
+     - 1.501 / 1.506 / 1.508
+     - 0.723 / 1.639
    * - fast
-     - 0.911 / 0.985 / 1.087
-     - 0.461 to 0.501
-     - 0.981 / 0.983 / 0.985
-     - 0.461 / 1.087
+     - 0.955 / 1.028 / 1.170
+     - 0.504 to 0.584
+     - 1.023 / 1.028 / 1.031
+     - 0.504 / 1.170
 
 There are 27,990 ``core_clk`` registers, 82 ``axi_clk`` registers and 32 SRAM clock pins. The ``axi_clk`` clock tree
 path in each model equals the span of its registers. ``make views`` writes these figures for each revision and
@@ -251,10 +251,9 @@ corner to ``reports/clock_latency_CORNER.txt`` in the revision's folder.
 Supply straps for the IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's static IR drop of 0.101% (1.21 mV) on VSS and 0.085% on VDD at 258.4 mW, in run whole-11, feeds the
-block only where the chip's
-TopMetal2 straps cross the block's TopMetal1 straps of the same net, as the section Power describes. The figure
-holds for these straps alone.
+Sign-off's static IR drop of 0.089% (1.06 mV) on VSS and 0.089% (1.08 mV) on VDD at 259.7 mW, in run whole-14,
+feeds the block only where the chip's TopMetal2 straps cross the block's TopMetal1 straps of the same net, as the
+section Power describes. The figure holds for these straps alone.
 
 .. list-table::
    :header-rows: 1
@@ -294,13 +293,11 @@ What differs between the revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both revisions keep the outline, the pins, the SRAM placement, the clock tree and the supply straps, so the chip's
-floorplan and supply take either of them unchanged, and one cover abstract serves both. The ECO revision's routed
-database differs from the base's in 5,072 resized, added or moved cells (run eco-56), so its GDS, netlists, SPEF
-and wiring abstract are its own, and its views are made with the 160 MHz constraints. The ECO leaves the clock tree
-as it is, but the coupling of its new wires moves the clock insertion delays by up to 0.08 ns at slow, so a top
-that balances its tree to the views must take each revision's own figures from
-``reports/clock_latency_CORNER.txt``. The ECO revision is not signed off,
-since it misses 6.250 ns by 0.045 ns on 26 ends.
+floorplan and supply take either of them unchanged, and one cover abstract serves both. The base is laid out at
+the 160 MHz clock, so the ECO keeps no round on it (run eco-67), and the ECO revision's routed database, GDS,
+netlists, SPEF and clock insertion delays equal the base's. Its views are made with the 160 MHz constraints, so
+its timing models and SDC are its own. Sign-off's slack check of the ECO revision's layout passes every timing
+item at 6.250 ns, but its whole sign-off run has not been made on this base yet, so it is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -313,17 +310,17 @@ since it misses 6.250 ns by 0.045 ns on 26 ends.
      - 6.510 ns
      - 6.250 ns
    * - Sign-off setup slack at slow, functional mode
-     - +0.1479 ns (mend-2, whole-11)
-     - -0.0451 ns (eco-56, whole-13 ECO)
+     - +0.3033 ns (base-1, whole-14)
+     - +0.0433 ns (eco-67, slack check)
    * - Sign-off recovery slack at slow, functional mode
-     - +1.473 ns (mend-2, whole-11)
-     - +1.475 ns (eco-56, whole-13 ECO)
+     - +0.884 ns (base-1, whole-14)
+     - +0.624 ns (eco-67, slack check)
    * - Sign-off hold slack at fast
-     - +0.059 ns (mend-2, whole-11)
-     - +0.082 ns (eco-56, whole-13 ECO)
+     - +0.074 ns (base-1, whole-14)
+     - +0.074 ns (eco-67, slack check)
    * - Mean ``core_clk`` register insertion delay at slow
-     - 2.156 ns (whole-12 and whole-13 views)
-     - 2.201 ns (whole-13 views)
+     - 2.254 ns (eco-67 views)
+     - 2.254 ns (eco-67 views)
    * - Static IR drop
-     - 0.101% (1.21 mV) at 258.4 mW (whole-11)
-     - 0.105% (1.27 mV) at 270.3 mW (whole-13 ECO)
+     - 0.089% (1.08 mV) at 259.7 mW (whole-14)
+     - not run at 160 MHz

@@ -587,9 +587,9 @@ The outline stays that of the first freeze.
    * - die
      - 2507.04 x 2509.92 um, 6.292 mm2, within the 7 mm2 limit
    * - island utilization after routing
-     - 57.0%, from the clock report on run mend-2
+     - 57.7%, from the clock report on run base-1
    * - core utilization after routing
-     - 68.9% with clock tree, repair and scan buffers, from the same report
+     - 69.6% with clock tree, repair and scan buffers, from the same report
 
 Risks
 -----

@@ -924,6 +924,51 @@ fast corners where the run reached a clock tree. Each run with a name has a reco
      - n/a
      - n/a
      - n/a
+   * - base-1
+     - 0124eaa
+     - the flow from mend-2's netlist with the layout timed at 6.250 ns, outside make; routed WNS at 6.510 ns from the routed timing session, and -0.013 ns on 3 ends at 6.250 ns
+     - +0.247
+     - 0
+     - +0.236, +0.070
+     - 33 tracks
+     - 0
+     - 166,128 placed cells
+   * - base-2
+     - 0124eaa
+     - base-1 with the layout tool's option for long late nets from the clock trees on, outside make: routed DEF equal to base-1's
+     - +0.247
+     - 0
+     - +0.236, +0.070
+     - 33 tracks
+     - 0
+     - 166,128 placed cells
+   * - base-3
+     - 0124eaa
+     - the base's constraints with the repairs' setup margins raised by 0.26 ns, outside make
+     - +0.125
+     - 0
+     - +0.189, +0.087
+     - 42 tracks
+     - 0
+     - 161,057 placed cells
+   * - eco-67
+     - 0124eaa
+     - ``make eco`` on base-1: no round kept, the ECO layout is the base's; sign-off's slack check of it at 6.250 ns passed every timing item, +0.0433 ns of setup
+     - +0.0433
+     - 0
+     - +0.270, +0.074
+     - n/a
+     - 0
+     - 0 changed instances
+   * - whole-14
+     - 0124eaa
+     - ``make signoff-base`` with --record in a clean worktree of 87528b9: SIGNOFF PASS with 28 checks, own checks passed, routed DEF equal to base-1's
+     - +0.3033
+     - 0
+     - +0.270, +0.074
+     - 33 tracks
+     - 0
+     - 166,128 placed cells
 
 Records
 -------
@@ -950,3 +995,4 @@ Records
 - ``rtl-03``, ``mend-1``, ``eco-37`` to ``eco-45``, ``wide-1``, ``whole-9``, ``whole-9 ECO``, ``whole-10`` and ``whole-10 ECO``: `The mended VC pick and reset crossing, with a new base and 160 MHz ECO <rtl_mend.rst>`_
 - ``rtl-04``, ``tree-0``, ``mend-2``, ``eco-46`` to ``eco-50``, ``whole-11`` and ``whole-12 ECO``: `The AXI reset before a handshake, the reset tree, and the 160 MHz ECO on the new base <axi_reset_tree.rst>`_
 - ``eco-51`` to ``eco-66``, ``cpl-1`` and ``whole-13 ECO``: `Closing rounds for the 160 MHz ECO on the new base <eco_closing.rst>`_
+- ``base-1`` to ``base-3``, ``eco-67`` and ``whole-14``: `The base laid out at the 160 MHz clock <base_aim_160.rst>`_

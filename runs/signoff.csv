@@ -6,19 +6,19 @@ carvel_xbar,bench_workload_all_vcs_end_ns,15047.9
 carvel_xbar,bench_workload_all_vcs_start_ns,9839.9
 carvel_xbar,bench_workload_one_vc_end_ns,24174.9
 carvel_xbar,bench_workload_one_vc_start_ns,18966.9
-carvel_xbar,cell_area_um2,3.20279e+06
+carvel_xbar,cell_area_um2,3.23975e+06
 carvel_xbar,core_area_um2,6.2543e+06
 carvel_xbar,die_area_um2,6.29247e+06
 carvel_xbar,excepted_endpoints,54116
 carvel_xbar,exceptions,5
-carvel_xbar,hold_slack_ns,0.059227
+carvel_xbar,hold_slack_ns,0.073978
 carvel_xbar,max_delays_ns,23
 carvel_xbar,period_ns,6.51
-carvel_xbar,power_mw,258.401
-carvel_xbar,setup_slack_ns,0.147872
+carvel_xbar,power_mw,259.657
+carvel_xbar,setup_slack_ns,0.303323
 carvel_xbar,synth_cells,118142
 carvel_xbar,timed_endpoints,198712
-carvel_xbar,wire_length_um,1.23665e+07
+carvel_xbar,wire_length_um,1.24715e+07
 carvel_xbar-eco160,bench_cycles,5596
 carvel_xbar-eco160,bench_flits_per_port_cycle,1
 carvel_xbar-eco160,bench_head_latency_cycles,6
