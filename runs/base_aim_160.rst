@@ -21,15 +21,16 @@ Runs
 - eco-67: ``make eco`` on base-1, and sign-off's slack check of its layout with the ECO's configuration and its
   own ``--out``. ``make eco`` in the worktrees of whole-14 (87528b9) and of d9f37b8 gave the same layout, and
   ``make views`` ran in the latter.
-- whole-14: ``make signoff-base SIGNOFF_FLAGS=--record`` in a clean worktree of commit 87528b9, which makes base-1's
-  constraints the flow's; its build folder began with mend-2's synthesis, whose inputs had not changed. Its routed
-  DEF is byte for byte equal to base-1's.
+- whole-14: ``make signoff-base SIGNOFF_FLAGS=--record`` in a clean worktree of commit 87528b9, which makes
+  base-1's constraints the flow's; its build folder began with mend-2's synthesis, whose inputs had not changed.
+  Its routed DEF is byte for byte equal to base-1's.
 
 The layouts (base-1 to base-3)
 ------------------------------
 
 Timed on the flow's wires, base-1 meets the base clock with more than four times mend-2's margin, and reads
--0.013 ns on 3 ends at 6.250 ns, where mend-2 reads -0.206 ns on 786 ends:
+-0.013 ns on 3 ends at 6.250 ns, where mend-2 reads -0.206 ns on 786 ends (the ECO's round 0). The lines below
+come from mend-2's route log and from whole-14's, whose layout equals base-1's:
 
 .. code-block:: text
 
@@ -59,8 +60,9 @@ kept and the ECO layout is the base's. Sign-off's slack check of that layout at 
      carvel_xbar-eco160:slack:setup/func/slow_1p08V_125C: remove the row
 
 Hold at slow read +0.2701 ns and shift setup at slow +15.897 ns. The pending row of the 160 MHz setup miss is
-removed. Recovery at 6.250 ns fell from mend-2's +1.475 ns to +0.624 ns, still met: the reset tree is unchanged,
-and the tree's leaf registers are clocked 0.07 ns later (2.280 against 2.210 ns at the tree step).
+removed. Recovery at 6.250 ns fell from mend-2's +1.475 ns to +0.624 ns and is still met. Its worst path now runs
+from the core reset synchronizer to ``g_port[14].u_input_rx.remaining[4]``; why it lost that margin was not taken
+apart.
 
 Clean sign-off run of the base (whole-14)
 -----------------------------------------
