@@ -294,10 +294,11 @@ What differs between the revisions
 
 Both revisions keep the outline, the pins, the SRAM placement, the clock tree and the supply straps, so the chip's
 floorplan and supply take either of them unchanged, and one cover abstract serves both. The base is laid out at
-the 160 MHz clock, so the ECO keeps no round on it (run eco-67), and the ECO revision's routed database, GDS,
+the 160 MHz clock, so the ECO keeps no round on it (run eco-71), and the ECO revision's routed database, GDS,
 netlists, SPEF and clock insertion delays equal the base's. Its views are made with the 160 MHz constraints, so
-its timing models and SDC are its own. Sign-off's slack check of the ECO revision's layout passes every timing
-item at 6.250 ns, but its whole sign-off run has not been made on this base yet, so it is not signed off.
+its timing models and SDC are its own. Sign-off passes every timing item of the ECO revision's layout at
+6.250 ns, but its frozen check has no second layout to compare and the ECO's instance count has no figure, so the
+ECO revision is not signed off (run whole-15 ECO, SIGNOFF OPEN on those two items).
 
 .. list-table::
    :header-rows: 1
@@ -311,16 +312,16 @@ item at 6.250 ns, but its whole sign-off run has not been made on this base yet,
      - 6.250 ns
    * - Sign-off setup slack at slow, functional mode
      - +0.3033 ns (base-1, whole-14)
-     - +0.0433 ns (eco-67, slack check)
+     - +0.0433 ns (whole-15 ECO)
    * - Sign-off recovery slack at slow, functional mode
      - +0.884 ns (base-1, whole-14)
-     - +0.624 ns (eco-67, slack check)
+     - +0.624 ns (whole-15 ECO)
    * - Sign-off hold slack at fast
      - +0.074 ns (base-1, whole-14)
-     - +0.074 ns (eco-67, slack check)
+     - +0.074 ns (whole-15 ECO)
    * - Mean ``core_clk`` register insertion delay at slow
      - 2.254 ns (eco-67 views)
      - 2.254 ns (eco-67 views)
    * - Static IR drop
      - 0.089% (1.08 mV) at 259.7 mW (whole-14)
-     - not run at 160 MHz
+     - 0.094% (1.12 mV) at 270.5 mW (whole-15 ECO)

@@ -969,6 +969,51 @@ fast corners where the run reached a clock tree. Each run with a name has a reco
      - 33 tracks
      - 0
      - 166,128 placed cells
+   * - eco-68
+     - 0124eaa
+     - ``make eco`` on the base rebuilt from commit 4f83cbe: the routed repair's round with 3,820 hold buffers routed to -0.042 ns and was undone, the closing round likewise, no round kept
+     - -0.013
+     - -0.023
+     - +0.236, +0.070
+     - n/a
+     - 0
+     - 0 changed instances
+   * - eco-69
+     - 0124eaa
+     - the ECO's setup repair alone: no step gained, no cell changed
+     - -0.013
+     - -0.023
+     - +0.236, +0.070
+     - n/a
+     - 0
+     - 0 changed instances
+   * - eco-70
+     - 0124eaa
+     - the loop engine alone: 723 cells moved and 424 sized, taken back
+     - -1.038
+     - -259.4
+     - +0.210, +0.066
+     - n/a
+     - 0
+     - 1,147 changed instances, taken back
+   * - eco-71
+     - 0124eaa
+     - eco-68 with the routed repair padding hold only on missed ends: its round of 35 buffers and 24 sizes routed to -0.019 ns and was undone, no round kept; the ECO layout equals the base's
+     - -0.013
+     - -0.023
+     - +0.236, +0.070
+     - n/a
+     - 0
+     - 0 changed instances
+   * - whole-15 ECO
+     - 0124eaa
+     - ``make signoff-eco`` with --record in a clean clone of a9ad64b: SIGNOFF OPEN with 28 checks passed and frozen and goals open as listed, own checks passed
+     - +0.0433
+     - 0
+     - +0.270, +0.074
+     - 33 tracks
+     - 0
+     - 166,128 placed cells
 
 Records
 -------
@@ -996,3 +1041,4 @@ Records
 - ``rtl-04``, ``tree-0``, ``mend-2``, ``eco-46`` to ``eco-50``, ``whole-11`` and ``whole-12 ECO``: `The AXI reset before a handshake, the reset tree, and the 160 MHz ECO on the new base <axi_reset_tree.rst>`_
 - ``eco-51`` to ``eco-66``, ``cpl-1`` and ``whole-13 ECO``: `Closing rounds for the 160 MHz ECO on the new base <eco_closing.rst>`_
 - ``base-1`` to ``base-3``, ``eco-67`` and ``whole-14``: `The base laid out at the 160 MHz clock <base_aim_160.rst>`_
+- ``eco-68`` to ``eco-71`` and ``whole-15 ECO``: `The ECO on the base laid out at the 160 MHz clock <eco_no_round.rst>`_
